@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Findings R1 to R16 came from that
+review. Findings R17 to R21 came from a second reading of the plan against the
+requirements. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. The status column says
+whether that test has run and passed on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a gap, y(g) to y(g+2) had been computed from history before the
+       gap and the delay line still held old samples, so the first residuals
+       after each restart differed from a model in which older history is
+       zero.
+     - high
+     - The echo core reads the gap flag at the FIFO head one cycle before the
+       pop, clears the delay line and its sign bits, and zeroes y(g) to
+       y(g+3).
+     - bench runs ``stops`` and ``resets``, bit-exact after every restart
+   * - R2
+     - With a one-bit sign, masked history read as +1, so every tap drifted by
+       e >> step for D pairs after each gap.
+     - medium
+     - Three-valued sign. A zero sample, masked history included, leaves its
+       tap unchanged.
+     - bench run ``stops`` with taps read back and compared with the model
+   * - R3
+     - The loop table registered the error copies and updated the taps in the
+       same cycle, which cannot be built, and left the sign index one off
+       between RTL and model.
+     - medium
+     - e(m) registered at the end of the pop cycle, shifted and replicated at
+       the end of the next, taps updated at the end of the third with the
+       sign at position k + 3. y(m+4) is the first estimate with e(m).
+     - bit-exact model comparison in every bench run, loop-delay case in run
+       ``config``
+   * - R4
+     - ADSL2+ with L_CE = 32 and a window of 64 read overlap samples from
+       locations never written.
+     - medium
+     - beta <= L_CE <= 2N. An illegal write is ignored and sets
+       ``FRAMING_ILLEGAL``.
+     - bench run ``config``, illegal framing writes
+   * - R5
+     - The suffix copy was read as beta words, so at 17a with a window of 256
+       it overwrote samples of the next symbol.
+     - low
+     - The copy is beta samples, beta/2 words.
+     - bench run ``workload``, 17a with a window of 256 and a modulator that
+       runs ahead
+   * - R6
+     - Changing the window or symbol length under traffic moved the next base,
+       and step and delay changes took effect at a pair that a model could
+       not predict.
+     - high
+     - Framing can be written only while the path is disabled and drained.
+       Step, delay and adaptation take effect at a pair whose index is
+       latched in ``APPLY_PAIR``. A delay change acts as a gap.
+     - bench run ``config``
+   * - R7
+     - An hclk reset while dsp_clk was stopped with its acknowledge high let
+       the next request complete against the stale acknowledge.
+     - high
+     - After its reset the register port raises no request until it sees the
+       acknowledge low, and shows ``CONFIG_PENDING`` meanwhile. The holding
+       registers have no reset.
+     - bench run ``resets``, hclk reset during an update and a read, with
+       dsp_clk stopped and running
+   * - R8
+     - A cnv reset cleared the dsp-side FIFO pointers while the echo core
+       popped, and a dsp reset could send a DAC sample twice.
+     - high
+     - Each FIFO side is reset only by its own domain. Pointers are cleared
+       only while both domains are in reset. A reset crosses as a status bit
+       that takes the link out of service.
+     - bench run ``resets``, each reset at its minimum length in each cycle
+       of a crossing transfer
+   * - R9
+     - A dsp reset in mid-symbol, or an early or late ``tx_last``, left the
+       writer off its framing for every later symbol.
+     - medium
+     - The writer frames on ``tx_last``. A mismatched or interrupted symbol
+       is discarded and counted.
+     - bench runs ``config`` and ``resets``
+   * - R10
+     - The release tree was cleared by the raw reset, so many reset pins had an
+       unsynchronized release that could be timed only with an exception.
+     - high
+     - Tree flops are cleared by the synchronizer output, so every reset pin
+       but the synchronizer's releases on a dsp_clk edge.
+     - sign-off slack (recovery and removal, both corners) and constrained,
+       with no reset exception in the SDC
+   * - R11
+     - met4 straps over the SRAMs would short to the macros' own met4.
+     - medium
+     - met4 straps stop at each macro's halo. met5 crosses the macros.
+     - sign-off grid, routing and LVS
+   * - R12
+     - A stock dsp_clk tree from the south-centre pin reaches 3.0 to 3.8 ns of
+       the 4.0 ns insertion limit.
+     - medium
+     - A designed met4 trunk to the register centroid with repeaters at most
+       700 um apart.
+     - the project's skew and insertion script at every corner, after the
+       tree
+   * - R13
+     - Capturing SRAM read data 150 um from the pin loads ``dout`` beyond its
+       27.6 fF limit.
+     - medium
+     - Each ``dout`` bit is captured or buffered within 100 um of routed wire.
+     - sign-off electrical, and the floorplan check of the capture distance
+   * - R14
+     - Falling-edge ADC flops inside a rising-edge chain make the chain shift
+       one bit short.
+     - medium
+     - The falling-edge flops stand at the head of the cnv_clk chain.
+     - the scan shift simulation through every chain
+   * - R15
+     - The dsp stop acknowledge runs through two synchronizers each way and
+       reaches 16.0 cycles with one extra cycle in each, so any added register
+       breaks the limit.
+     - medium
+     - The path holds only the synchronizers and one register in each
+       direction.
+     - bench run ``stops``, acknowledge assertion with random clock phases
+   * - R16
+     - The unit table added up to 86,000 cells, not 85,000.
+     - low
+     - Corrected to 70,000 in lanes and 15,000 elsewhere.
+     - cell count at the first synthesis
+   * - R17
+     - A cnv reset while dsp_clk was stopped with pairs queued made the
+       writer copy the read pointer, moving the write pointer back while the
+       dsp synchronizer still showed the old value. The core then popped
+       stale pairs and updated every tap from them.
+     - high
+     - A cnv reset alone moves no FIFO pointer. Queued pairs are processed
+       and queued transmit samples are sent. Only the dsp side discards, on
+       its own reset, after it sees the cnv domain out of reset.
+     - bench run ``resets``, review case 1
+   * - R18
+     - An hclk reset under a running transmit path sent the default framing
+       to the dsp domain, which changed 2N under buffered symbols.
+     - high
+     - ``TX_ENABLE`` defaults to 0. The dsp domain loads framing only when
+       the path is disabled and drained, and keeps the path disabled until
+       then.
+     - bench run ``resets``, review case 2
+   * - R19
+     - An AHB address phase in the first hclk cycle after ``hrst_n`` rose was
+       lost, because the register port was still held by its synchronizer.
+     - medium
+     - The address phase is captured in flops that the reset does not hold,
+       ``ahb_readyout`` stays low while the internal reset holds, and the
+       transfer completes after release.
+     - bench run ``resets``, review case 3
+   * - R20
+     - After a short gap the estimate left out echo of samples sent before
+       the gap, so the update moved converged taps by a wrong error.
+     - medium
+     - Tap updates are held for D + 3 x LANES pairs after every gap, in the
+       RTL and in the reference model.
+     - bench run ``stops``, review case 4
+   * - R21
+     - A disabled path could never send its last suffix, and three samples
+       left in the transmit FIFO could never start service, so no framing
+       change was possible without a dsp reset.
+     - medium
+     - At the end of a run the suffix is sent with the falling window alone,
+       and service may begin with fewer than four samples while the path is
+       disabled.
+     - bench run ``config``, review case 5
