@@ -137,7 +137,7 @@ module dsp_regs #(
             tx_drained_q <= 1'b0;
             tx_flush_q <= 1'b0;
         end else begin
-            path_enable_q <= tx_enable_q && cfg_loaded_q && !framing_pending;
+            path_enable_q <= tx_enable_q && cfg_loaded_q && !framing_pending && (path_enable_q || path_idle);
             tx_drained_q <= path_idle && tx_fifo_empty;
             tx_flush_q <= path_idle;
         end

@@ -46,7 +46,8 @@ module kenora_ec #(
     localparam LEAF_INTERP = LANES + 2;
     localparam LEAF_REGS = LANES + 3;
     localparam LEAF_LINK = LANES + 4;
-    localparam LEAVES = LANES + 5;
+    localparam LEAF_WINDOW = LANES + 5;
+    localparam LEAVES = LANES + 6;
 
     // Reset synchronizers
     logic dsp_rst_n_sync;
@@ -207,6 +208,7 @@ module kenora_ec #(
     ce_unit u_ce_unit (
         .clk(dsp_clk),
         .rst_n(dsp_leaf_rst_n[LEAF_CE]),
+        .window_rst_n(dsp_leaf_rst_n[LEAF_WINDOW]),
         .scan_en(scan_en),
         .tx_valid(tx_valid),
         .tx_ready(tx_ready),
