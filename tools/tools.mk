@@ -1,0 +1,22 @@
+# Tool commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+SIGNOFF ?= signoff
+
+# Pin the tools to a fixed set of cores when PIN_CPUS is given (taskset list, such as 0-7).
+PIN_CPUS ?=
+TASKSET = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
+
+# Folder of the sign-off procedures for port budgets, which the constraints source
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Synthesis
+SYNTH = $(TASKSET) $(GATESYN) tools/synth.tcl
+
+# Floorplan, placement and reports
+PNR = $(TASKSET) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
+
+# Pictures, which the layout tool does not draw, from KLayout's Python module
+PYTHON_EXE ?= python3
+IMAGE = $(TASKSET) $(PYTHON_EXE)
