@@ -1,0 +1,131 @@
+# Kenora-EC build
+
+SHELL := /bin/bash
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+include tools/tools.mk
+
+export FLOW_DIR ?= build/flow
+export RESULTS_DIR = $(FLOW_DIR)/results
+export REPORTS_DIR = $(FLOW_DIR)/reports
+export LOG_DIR = $(FLOW_DIR)/logs
+export VIEW_DIR = $(FLOW_DIR)/views
+STAMP_DIR = $(FLOW_DIR)/stamps
+
+export RTL_FILE_LIST = $(RESULTS_DIR)/rtl.f
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export MACRO_LIB_FILES = $(VIEW_DIR)/$(SRAM_NAME).lib
+export MACRO_LEF_FILES = $(VIEW_DIR)/$(SRAM_NAME).lef
+
+.PHONY: all flow synth floorplan place report image doc-image check-floorplan check-floorplan-bad \
+        signoff-early clean-flow FORCE
+all: flow
+
+# Content stamps
+# A stage depends on the checksums of its inputs, not on their dates, so it runs again only when
+# a file or one of its settings has changed. A stamp is rewritten only when its checksum moves.
+stamps = $(foreach file,$(1),$(STAMP_DIR)/$(subst /,+,$(file)).md5)
+
+$(STAMP_DIR)/%.md5: $$(subst +,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMP_DIR)/%.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(foreach name,$($*_VARIABLES),$(name)=$($(name)))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Source list
+$(RTL_FILE_LIST): $(call stamps,design.json)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $@
+
+# Run-time SRAM views
+# Drop the 0.04 ns slew limit of the address and mask pins, which no cell meets and which
+# stops repair at the slow corner. The constraints set the limit that applies instead.
+$(VIEW_DIR)/$(SRAM_NAME).lib: $(call stamps,$(SRAM_KIT_LIB))
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $(SRAM_KIT_LIB) > $@
+
+# Give every SRAM input a gate area, which the kit leaves out, so that antenna repair sees the pins.
+$(VIEW_DIR)/$(SRAM_NAME).lef: $(call stamps,$(SRAM_KIT_LEF))
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_KIT_LEF) > $@
+
+VIEWS = $(MACRO_LIB_FILES) $(MACRO_LEF_FILES)
+
+# Synthesis
+synth: $(RESULTS_DIR)/1_synth.v
+
+$(RESULTS_DIR)/1_synth.v: $(call stamps,$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC_FILE) \
+                          constraints/kenora_ec_func.sdc $(VIEWS)) $(STAMP_DIR)/SYNTH.vars
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH) 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
+	@grep -m1 "cells" $(REPORTS_DIR)/synth_stat.txt
+
+# Layout stages
+# Each stage reads the checkpoint of the one before and writes its own, as .odb and DEF.
+LAYOUT_SCRIPTS = flow/load.tcl flow/sram_loads.tcl $(SDC_FILE) constraints/kenora_ec_func.sdc $(VIEWS)
+
+define layout_stage
+$(RESULTS_DIR)/$(1).odb: $(call stamps,flow/$(2).tcl $(LAYOUT_SCRIPTS) $(3)) $(STAMP_DIR)/$(4).vars
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	STAGE_INPUT=$(3) STAGE_NAME=$(1) $(PNR) -log $(LOG_DIR)/$(1).log flow/$(2).tcl > /dev/null
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(RESULTS_DIR)/1_synth.v,FLOORPLAN))
+$(eval $(call layout_stage,2_2_scan,scan_replace,$(RESULTS_DIR)/2_1_floorplan.odb,SCAN))
+$(eval $(call layout_stage,2_3_pdn,pdn,$(RESULTS_DIR)/2_2_scan.odb,PDN))
+$(eval $(call layout_stage,3_1_place_gp,place_global,$(RESULTS_DIR)/2_3_pdn.odb,PLACE))
+$(eval $(call layout_stage,3_2_stitch,scan_stitch,$(RESULTS_DIR)/3_1_place_gp.odb,SCAN))
+$(eval $(call layout_stage,3_3_place_dp,place_detail,$(RESULTS_DIR)/3_2_stitch.odb,PLACE))
+
+floorplan: $(RESULTS_DIR)/2_3_pdn.odb
+place: $(RESULTS_DIR)/3_3_place_dp.odb
+flow: place report image
+
+# Reports
+report: $(REPORTS_DIR)/3_timing.rpt
+
+$(REPORTS_DIR)/3_timing.rpt: $(call stamps,flow/report_timing.tcl $(LAYOUT_SCRIPTS) $(RESULTS_DIR)/3_3_place_dp.odb)
+	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.odb $(PNR) -log $(LOG_DIR)/3_timing.log flow/report_timing.tcl > /dev/null
+	@sed -n '1,/^$$/p' $@
+
+# Pictures
+image: $(REPORTS_DIR)/3_place.png
+
+$(REPORTS_DIR)/3_place.png: $(call stamps,flow/image.py $(RESULTS_DIR)/3_3_place_dp.odb)
+	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=$@ IMAGE_SIZE=2400 $(IMAGE) flow/image.py
+
+doc-image: $(REPORTS_DIR)/3_place.png
+	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout.png IMAGE_SIZE=640 $(IMAGE) flow/image.py
+
+# Floorplan and scan check
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(SC_LEF) --lef $(MACRO_LEF_FILES) \
+    --utilization $(CORE_UTILIZATION) --keep-out "$(KEEP_OUT)" --macro $(SRAM_NAME) \
+    --ce-pattern '$(MACRO_CE_PATTERN)' --history-pattern '$(MACRO_HISTORY_PATTERN)' \
+    --channel $(firstword $(MACRO_PLACE_CHANNEL)) --chains "$(SCAN_CHAINS)" --max-layer $(MAX_ROUTING_LAYER)
+
+check-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/3_3_place_dp.odb
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS_DIR)/2_3_pdn.def --placed $(RESULTS_DIR)/3_3_place_dp.def
+
+# Show the check failing on a layout with a cell in the keep-out, a turned SRAM and misplaced pins
+check-floorplan-bad: $(VIEWS)
+	@if $(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def; then \
+	    echo "FAIL: check_floorplan.py passed a bad layout"; exit 1; \
+	else \
+	    echo "PASS: check_floorplan.py rejected the bad layout"; \
+	fi
+
+# Constraints and taps before routing
+signoff-early: $(RESULTS_DIR)/3_3_place_dp.odb
+	$(SIGNOFF) run signoff/kenora_ec.toml --early $(RESULTS_DIR)/3_3_place_dp.def --out build/signoff_early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,74 @@
+# Kenora-EC flow settings
+
+# Design and platform
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export DESIGN_NAME = kenora_ec
+export PLATFORM = sky130hd
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+export NUM_CORES ?= 8
+
+# Libraries
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+export SLOW_LIB_FILE = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILE = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_KIT_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_KIT_LEF = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+
+# Synthesis
+export SYNTH_EFFORT = medium
+export SYNTH_SDC_FILE = constraints/kenora_ec_func.sdc
+# Keep enable flops out, since their scan twins add a second mux to every path
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+SYNTH_VARIABLES = DESIGN_NAME SYNTH_EFFORT DONT_USE_CELLS
+
+# Floorplan
+export SDC_FILE = constraints/kenora_ec_flow.sdc
+export CORE_UTILIZATION = 55
+# Height over width, for an outline of 1.3:1
+export CORE_ASPECT_RATIO = 0.77
+export CORE_MARGIN = 20
+export KEEP_OUT = 400 400
+export TAP_DISTANCE = 14
+export MACRO_PLACE_HALO = 5 5
+export MACRO_PLACE_CHANNEL = 60 60
+export MACRO_EDGE_SPACE = 40
+export MACRO_ROW_PITCH = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export MACRO_CE_PATTERN = *u_ce_unit*
+export MACRO_HISTORY_PATTERN = *u_history*
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN KEEP_OUT TAP_DISTANCE \
+    MACRO_PLACE_HALO MACRO_PLACE_CHANNEL MACRO_EDGE_SPACE MACRO_ROW_PITCH MACRO_TOP_OFFSET \
+    MACRO_CE_PATTERN MACRO_HISTORY_PATTERN IO_PLACER_H IO_PLACER_V
+
+# Scan
+export SCAN_CHAINS = dsp_clk 14 cnv_clk 1 hclk 1
+SCAN_VARIABLES = SCAN_CHAINS
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.48
+export PDN_MET4_WIDTH = 1.6
+export PDN_MET4_PITCH = 54.4
+export PDN_MET5_WIDTH = 3.2
+export PDN_MET5_PITCH = 54.4
+export PDN_FEED_LENGTH = 10
+PDN_VARIABLES = PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH PDN_FEED_LENGTH
+
+# Placement
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+# At 0.60 the logic packed into a third of the free area and global routing overflowed
+# twice as much as at 0.45, for the same slack.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export SRAM_LOAD_STRIP = 15
+PLACE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
+    GPL_ROUTABILITY_DRIVEN OR_SEED CELL_PAD_IN_SITES_DETAIL_PLACEMENT SRAM_LOAD_STRIP DONT_USE_CELLS
