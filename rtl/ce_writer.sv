@@ -52,6 +52,8 @@ module ce_writer (
     logic [1:0]  queue_next;
     logic [14:0] distance;
     logic        space;
+    logic        symbol_tick;
+    logic        discard_tick;
 
     function automatic [14:0] advance(input [14:0] location, input [13:0] step);
         logic [14:0] sum;
@@ -76,16 +78,18 @@ module ce_writer (
             dropping <= 1'b0;
             base <= '0;
             point <= '0;
-            discard_count <= '0;
-            symbol_count <= '0;
+            symbol_tick <= 1'b0;
+            discard_tick <= 1'b0;
         end else if (!path_active) begin
             // Drop a partial symbol when the path is turned off
             count <= '0;
             dropping <= 1'b0;
             point <= base;
-            if (count != 13'd0)
-                discard_count <= discard_count + 32'd1;
+            symbol_tick <= 1'b0;
+            discard_tick <= count != 13'd0;
         end else if (take) begin
+            symbol_tick <= complete;
+            discard_tick <= discard;
             if (dropping) begin
                 if (tx_last)
                     dropping <= 1'b0;
@@ -93,16 +97,30 @@ module ce_writer (
                 count <= '0;
                 base <= advance(base, stride);
                 point <= advance(base, stride);
-                symbol_count <= symbol_count + 32'd1;
             end else if (discard) begin
                 count <= '0;
                 point <= base;
                 dropping <= start_drop;
-                discard_count <= discard_count + 32'd1;
             end else begin
                 count <= count + 13'd1;
                 point <= advance(point, 14'd1);
             end
+        end else begin
+            symbol_tick <= 1'b0;
+            discard_tick <= 1'b0;
+        end
+    end
+
+    // Count symbols and discards a cycle after the transfer, off the port path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discard_count <= '0;
+            symbol_count <= '0;
+        end else begin
+            if (discard_tick)
+                discard_count <= discard_count + 32'd1;
+            if (symbol_tick)
+                symbol_count <= symbol_count + 32'd1;
         end
     end
 
