@@ -59,13 +59,24 @@
     "top": "kenora_ec_tb",
     "files": [
       "model/kenora_ec_model_pkg.sv",
+      "tb/kenora_ec_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/modulator.sv",
+      "tb/converter_model.sv",
       "tb/kenora_ec_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adsl",
+      "+test=stops +seed=3",
+      "+test=stops +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6",
+      "+test=config",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",
