@@ -58,6 +58,7 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, below any drive
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
