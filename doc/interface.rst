@@ -323,8 +323,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Each reset must be held low for at least the
-minimum length below, with every clock of the block running. During power-up
-all three are asserted together.
+minimum length below, with the clock of its own domain running. During
+power-up all three are asserted together with every clock running, so that
+the converter FIFO pointers are cleared. A reset of one domain while another
+domain's clock is stopped is allowed, and that domain sees it when its clock
+returns.
 
 .. list-table::
    :header-rows: 1
