@@ -1,7 +1,7 @@
 // Kenora-EC top level
 
 module kenora_ec #(
-    parameter LANES = 40
+    parameter LANES = 46
 ) (
     input         dsp_clk,
     input         dsp_rst_n,
