@@ -23,9 +23,9 @@ ci:
 ci-tables:
 	python3 scripts/gen_tables.py --check
 
-# Lock, design list, bench and mutants on the RTL
+# Lock, design list, bench, coverage and mutants on the RTL
 ci-function:
-	$(SIGNOFF) run signoff/kenora_ec.toml --only lock,design,bench,mutants --out build/signoff_function
+	$(SIGNOFF) run signoff/kenora_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Full-size flow through detailed placement
 ci-flow: flow
