@@ -76,7 +76,8 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=config",
-      "+test=regs"
+      "+test=regs",
+      "+test=lengths"
     ]
   },
   "spec": "doc/spec.rst",
