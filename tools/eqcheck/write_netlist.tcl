@@ -1,0 +1,4 @@
+# Netlist of a layout checkpoint
+
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(NETLIST_FILE)
