@@ -17,6 +17,7 @@ SYNTH = $(TASKSET) $(GATESYN) tools/synth.tcl
 # Floorplan, placement and reports
 PNR = $(TASKSET) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 
-# Pictures, which the layout tool does not draw, from KLayout's Python module
+# Pictures, which the layout tool does not draw, and the GDS merge, from KLayout's Python module
 PYTHON_EXE ?= python3
 IMAGE = $(TASKSET) $(PYTHON_EXE)
+MERGE = $(TASKSET) $(PYTHON_EXE)

@@ -12,11 +12,11 @@ EQUIV_REFERENCE = $(TASKSET) $(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --l
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
 
 # The flow's synthesis script again, writing the inner stages as hints
-EQUIV_SYNTH = $(TASKSET) $(GATESYN) tools/eqcheck/synth_stages.tcl
+EQUIV_SYNTH = $(TASKSET) $(GATESYN) tools/equiv/synth_stages.tcl
 
-EQUIV_REMOVE_OUTPUTS = python3 tools/eqcheck/remove_outputs.py --top $(DESIGN_NAME) \
+EQUIV_REMOVE_OUTPUTS = python3 tools/equiv/remove_outputs.py --top $(DESIGN_NAME) \
     $(addprefix --port ,$(EQUIV_REMOVED_PORTS))
 
-EQUIV_PROVE = $(TASKSET) python3 tools/eqcheck/prove.py --tool $(EQCHECK) --top $(DESIGN_NAME) \
+EQUIV_PROVE = $(TASKSET) python3 tools/equiv/prove.py --tool $(EQCHECK) --top $(DESIGN_NAME) \
     --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
     $(addprefix --clock ,$(EQUIV_CLOCKS))
