@@ -14,7 +14,7 @@ EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 # on this design, so it is worth trying only where a proof ends undecided.
 EQUIV_HINTS ?= 0
 
-include tools/eqcheck/eqcheck.mk
+include tools/equiv/equiv_tool.mk
 
 EQUIV_REFERENCE_FILE = $(EQUIV_DIR)/reference/$(DESIGN_NAME).v
 EQUIV_NETLIST = $(EQUIV_DIR)/netlist/$(EQUIV_STAGE).v
@@ -37,7 +37,7 @@ $(EQUIV_REFERENCE_FILE): FORCE
 # Netlist of the layout, and a copy without the scan outputs
 $(EQUIV_NETLIST): $(EQUIV_LAYOUT) FORCE
 	@mkdir -p $(@D)
-	LAYOUT_DB=$(EQUIV_LAYOUT) NETLIST_FILE=$@ $(PNR) -log $(@D)/$(EQUIV_STAGE).log tools/eqcheck/write_netlist.tcl > /dev/null
+	LAYOUT_DB=$(EQUIV_LAYOUT) NETLIST_FILE=$@ $(PNR) -log $(@D)/$(EQUIV_STAGE).log tools/equiv/write_netlist.tcl > /dev/null
 
 $(EQUIV_FUNCTIONAL): $(EQUIV_NETLIST)
 	$(EQUIV_REMOVE_OUTPUTS) $< $@
@@ -48,7 +48,7 @@ $(EQUIV_DIR)/synth/rtl.f: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(EQUIV_DIR)/synth/1_synth.v: $(EQUIV_DIR)/synth/rtl.f $(RTL_FILES) tools/synth.tcl tools/eqcheck/synth_stages.tcl \
+$(EQUIV_DIR)/synth/1_synth.v: $(EQUIV_DIR)/synth/rtl.f $(RTL_FILES) tools/synth.tcl tools/equiv/synth_stages.tcl \
                               $(SYNTH_SDC_FILE) $(VIEWS)
 	rm -rf $(EQUIV_STAGES)
 	RTL_FILE_LIST=$< RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) EQUIV_STAGES_DIR=$(EQUIV_STAGES) \
