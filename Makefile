@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 include flow/settings.mk
 include tools/tools.mk
@@ -14,13 +15,19 @@ export LOG_DIR = $(FLOW_DIR)/logs
 export VIEW_DIR = $(FLOW_DIR)/views
 STAMP_DIR = $(FLOW_DIR)/stamps
 
+# Checks and CI read the folders above
+include checks.mk
+include ci.mk
+include equiv.mk
+
 export RTL_FILE_LIST = $(RESULTS_DIR)/rtl.f
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export MACRO_LIB_FILES = $(VIEW_DIR)/$(SRAM_NAME).lib
 export MACRO_LEF_FILES = $(VIEW_DIR)/$(SRAM_NAME).lef
 
-.PHONY: all flow synth floorplan place report image doc-image check-floorplan check-floorplan-bad \
+.PHONY: all flow synth floorplan place cts route finish gds route-flow layout report image doc-image \
+        check-floorplan check-floorplan-bad check-clocks check-clocks-bad \
         signoff-early clean-flow FORCE
 all: flow
 
@@ -83,23 +90,59 @@ $(eval $(call layout_stage,2_3_pdn,pdn,$(RESULTS_DIR)/2_2_scan.odb,PDN))
 $(eval $(call layout_stage,3_1_place_gp,place_global,$(RESULTS_DIR)/2_3_pdn.odb,PLACE))
 $(eval $(call layout_stage,3_2_stitch,scan_stitch,$(RESULTS_DIR)/3_1_place_gp.odb,SCAN))
 $(eval $(call layout_stage,3_3_place_dp,place_detail,$(RESULTS_DIR)/3_2_stitch.odb,PLACE))
+$(eval $(call layout_stage,4_1_cts,cts,$(RESULTS_DIR)/3_3_place_dp.odb,CTS))
+$(eval $(call layout_stage,5_1_grt,route_global,$(RESULTS_DIR)/4_1_cts.odb,GRT))
+$(eval $(call layout_stage,5_2_route,route_detail,$(RESULTS_DIR)/5_1_grt.odb,DRT))
+$(eval $(call layout_stage,6_final,finish,$(RESULTS_DIR)/5_2_route.odb,FINISH))
 
 floorplan: $(RESULTS_DIR)/2_3_pdn.odb
 place: $(RESULTS_DIR)/3_3_place_dp.odb
+cts: $(RESULTS_DIR)/4_1_cts.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+finish: $(RESULTS_DIR)/6_final.odb
 flow: place report image
 
 # Reports
+# Each stage's slack by clock, from wires estimated on the placement or the global routes,
+# or extracted from the routed layout
 report: $(REPORTS_DIR)/3_timing.rpt
 
-$(REPORTS_DIR)/3_timing.rpt: $(call stamps,flow/report_timing.tcl $(LAYOUT_SCRIPTS) $(RESULTS_DIR)/3_3_place_dp.odb)
-	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.odb $(PNR) -log $(LOG_DIR)/3_timing.log flow/report_timing.tcl > /dev/null
-	@sed -n '1,/^$$/p' $@
+define timing_report
+$(REPORTS_DIR)/$(1)_timing.rpt: $(call stamps,flow/report_timing.tcl $(LAYOUT_SCRIPTS) $(RESULTS_DIR)/$(2).odb)
+	STAGE_INPUT=$(RESULTS_DIR)/$(2).odb REPORT_FILE=$$@ PARASITICS=$(3) CLOCK_TREE=$(4) \
+	    $(PNR) -log $(LOG_DIR)/$(1)_timing.log flow/report_timing.tcl > /dev/null
+	@sed -n '1,/^$$$$/p' $$@
+endef
+
+$(eval $(call timing_report,3,3_3_place_dp,placement,0))
+$(eval $(call timing_report,4,4_1_cts,placement,1))
+$(eval $(call timing_report,5_1,5_1_grt,global_routing,1))
+$(eval $(call timing_report,6,6_final,extracted,1))
 
 # Pictures
 image: $(REPORTS_DIR)/3_place.png
 
 $(REPORTS_DIR)/3_place.png: $(call stamps,flow/image.py $(RESULTS_DIR)/3_3_place_dp.odb)
 	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=$@ IMAGE_SIZE=2400 $(IMAGE) flow/image.py
+
+# Mark the global routing cells over capacity on the placement
+$(REPORTS_DIR)/5_1_congestion.png: $(call stamps,flow/image.py $(RESULTS_DIR)/5_1_grt.odb)
+	STAGE_INPUT=$(RESULTS_DIR)/5_1_grt.def CONGESTION_FILE=$(REPORTS_DIR)/5_1_congestion.rpt IMAGE_FILE=$@ \
+	    IMAGE_SIZE=2400 $(IMAGE) flow/image.py
+
+$(REPORTS_DIR)/6_final.png: $(call stamps,flow/image.py $(RESULTS_DIR)/6_final.odb)
+	STAGE_INPUT=$(RESULTS_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_SIZE=2400 $(IMAGE) flow/image.py
+
+# GDS
+# Merge the kit's cell and SRAM layouts into the final DEF
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds: $(call stamps,flow/merge_gds.py $(RESULTS_DIR)/6_final.odb)
+	set -o pipefail; STAGE_INPUT=$(RESULTS_DIR)/6_final.def GDS_FILE=$@ $(MERGE) flow/merge_gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# Whole flows
+route-flow: flow route $(REPORTS_DIR)/4_timing.rpt $(REPORTS_DIR)/5_1_timing.rpt $(REPORTS_DIR)/5_1_congestion.png
+layout: route-flow finish gds $(REPORTS_DIR)/6_timing.rpt $(REPORTS_DIR)/6_final.png
 
 doc-image: $(REPORTS_DIR)/3_place.png
 	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout.png IMAGE_SIZE=640 $(IMAGE) flow/image.py
@@ -119,6 +162,37 @@ check-floorplan-bad: $(VIEWS)
 	    echo "FAIL: check_floorplan.py passed a bad layout"; exit 1; \
 	else \
 	    echo "PASS: check_floorplan.py rejected the bad layout"; \
+	fi
+
+# Clock skew and insertion
+# Measure every clock at each corner in both modes on the final layout, against the
+# specification's limits: skew, then insertion delay, in ns.
+CLOCK_LIMITS ?= dsp_clk 0.6 4.0 cnv_clk 0.7 4.5 hclk 0.7 5.0
+CLOCK_LAYOUT ?= $(RESULTS_DIR)/6_final.odb
+CLOCK_REPORT ?= $(REPORTS_DIR)/6_clocks.txt
+
+check-clocks: $(CLOCK_LAYOUT)
+	@rm -f $(CLOCK_REPORT); set -o pipefail; status=0; \
+	for mode in func shift; do \
+	    CLOCK_CHECK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_REPORT=$(CLOCK_REPORT) \
+	    CLOCK_LIMITS="$(CLOCK_LIMITS)" $(PNR) -log $(LOG_DIR)/check_clocks_$$mode.log scripts/check_clocks.tcl \
+	        | grep '^check-clocks:' || status=1; \
+	done; \
+	if [ $$status -eq 0 ] && [ $$(grep -c ' ok$$' $(CLOCK_REPORT)) -eq $$(( $(words $(CLOCK_LIMITS)) / 3 * 6 )) ]; then \
+	    echo "CHECK-CLOCKS PASS"; \
+	else \
+	    echo "CHECK-CLOCKS FAIL: see $(CLOCK_REPORT)"; exit 1; \
+	fi
+
+# Show the check failing on the same layout against limits that no tree meets
+check-clocks-bad: $(CLOCK_LAYOUT)
+	@if $(MAKE) --no-print-directory check-clocks CLOCK_LIMITS="dsp_clk 0.01 0.5 cnv_clk 0.01 0.5 hclk 0.01 0.5" \
+	        CLOCK_REPORT=$(REPORTS_DIR)/6_clocks_bad.txt > $(LOG_DIR)/check_clocks_bad.log 2>&1; then \
+	    echo "FAIL: check_clocks.tcl passed limits of 10 ps skew and 0.5 ns insertion"; exit 1; \
+	elif grep -q 'FAIL$$' $(REPORTS_DIR)/6_clocks_bad.txt; then \
+	    echo "PASS: check_clocks.tcl rejected limits of 10 ps skew and 0.5 ns insertion"; \
+	else \
+	    echo "FAIL: check_clocks.tcl did not run, see $(LOG_DIR)/check_clocks_bad.log"; exit 1; \
 	fi
 
 # Constraints and taps before routing

@@ -38,9 +38,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Limit data slew in the SRAM domain. The SRAM address and mask pins carry a 0.04 ns limit
-# that no cell meets, so sign-off holds them to this one instead.
-set_max_transition -data_path 0.75 [get_clocks dsp_clk]
+# Limit slew on the whole design. The SRAM address and mask pins carry a 0.04 ns limit that
+# no cell meets, and sign-off holds them to a design limit instead, not to one of a clock.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 

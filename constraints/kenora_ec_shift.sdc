@@ -39,9 +39,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Limit data slew in the SRAM domain. The SRAM address and mask pins carry a 0.04 ns limit
-# that no cell meets, so sign-off holds them to this one instead.
-set_max_transition -data_path 0.75 [get_clocks dsp_clk]
+# Limit slew on the whole design. The SRAM address and mask pins carry a 0.04 ns limit that
+# no cell meets, and sign-off holds them to a design limit instead, not to one of a clock.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -83,8 +83,11 @@ set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
 set dsp_functional [get_ports {tx_valid tx_last tx_data[*]}]
 set_input_delay {*}$dsp -max 20.0 $dsp_functional
 set_input_delay {*}$dsp -min 0.0 $dsp_functional
-set_input_delay {*}$cnv -max 20.0 [get_ports {adc_data[*]}]
-set_input_delay {*}$cnv -min 0.0 [get_ports {adc_data[*]}]
+# The tester changes adc_data at the rising edge, so it is stable at the falling edge that the
+# ADC flops capture on. The latest change counts from the falling edge, the earliest from the
+# rising one.
+set_input_delay {*}$cnv -clock_fall -max 20.0 [get_ports {adc_data[*]}]
+set_input_delay {*}$cnv -min 0.0 -add_delay [get_ports {adc_data[*]}]
 set ahb_functional [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set_input_delay {*}$ahb -max 20.0 $ahb_functional
 set_input_delay {*}$ahb -min 0.0 $ahb_functional

@@ -25,12 +25,14 @@ layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell(os.environ.get("DESIGN_NAME", "top"))
 kinds = {"taps": "#c8d0dc", "cells": "#2a5db0", "sram": "#e39a2d", "keep-out": "#c0392b",
-         "pins": "#1e8449", "die": "#000000"}
+         "pins": "#1e8449", "die": "#000000", "congestion": "#ff00ff"}
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 
-# Draw each instance as a box: taps, standard cells and SRAMs apart
+# Draw each instance as a box: taps, standard cells and SRAMs apart, and no fill
 for match in re.finditer(r"^\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
     cell, x, y, orient = match.groups()
+    if "__fill_" in cell:
+        continue
     width, height = (round(value * units) for value in sizes.get(cell, (0, 0)))
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -45,6 +47,13 @@ if blockages:
 mark = 8 * units
 for x, y in re.findall(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", pins):
     top.shapes(layers["pins"]).insert(db.Box(int(x) - mark, int(y) - mark, int(x) + mark, int(y) + mark))
+
+# Mark the global routing cells over capacity, from the router's congestion report
+if os.environ.get("CONGESTION_FILE"):
+    report = open(os.environ["CONGESTION_FILE"]).read()
+    for box in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report):
+        x1, y1, x2, y2 = (round(float(value) * units) for value in box)
+        top.shapes(layers["congestion"]).insert(db.Box(x1, y1, x2, y2).enlarged(2 * units))
 
 frame = 4 * units
 x1, y1, x2, y2 = die

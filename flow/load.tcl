@@ -7,9 +7,20 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
         read_lef $lef
     }
 }
-read_liberty $::env(SLOW_LIB_FILE)
-foreach lib $::env(MACRO_LIB_FILES) {
-    read_liberty $lib
+# Stages that repair hold read the fast corner as well. The SRAMs have only a typical view.
+if {[info exists hold_corner] && $hold_corner} {
+    define_corners ss ff
+    read_liberty -corner ss $::env(SLOW_LIB_FILE)
+    read_liberty -corner ff $::env(FAST_LIB_FILE)
+    foreach lib $::env(MACRO_LIB_FILES) {
+        read_liberty -corner ss $lib
+        read_liberty -corner ff $lib
+    }
+} else {
+    read_liberty $::env(SLOW_LIB_FILE)
+    foreach lib $::env(MACRO_LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 if {[file extension $::env(STAGE_INPUT)] eq ".v"} {

@@ -1,4 +1,4 @@
-# Timing report after placement
+# Timing report of a stage
 
 # Load the slow corner for setup and both corners for hold. The SRAMs have only a typical view.
 define_corners ss ff
@@ -11,10 +11,16 @@ foreach lib $::env(MACRO_LIB_FILES) {
 read_db $::env(STAGE_INPUT)
 
 # Time the functional mode as sign-off does: scan flops, clock gates, derates and uncertainty in
+set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc constraints/kenora_ec_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(PARASITICS) eq "extracted"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+    estimate_parasitics -$::env(PARASITICS)
+}
 
 # Sum the slack of each path group (a capture clock, or the asynchronous checks) from the
 # list of every failing endpoint
@@ -47,8 +53,9 @@ proc slack_by_group {delay corner} {
     return $rows
 }
 
-set report [open $::env(REPORTS_DIR)/3_timing.rpt w]
-puts $report "Slack by clock (ns), placed, no clock tree"
+set report_file $::env(REPORT_FILE)
+set report [open $report_file w]
+puts $report "Slack by clock (ns), [file tail $::env(STAGE_INPUT)], wires by $::env(PARASITICS)[expr {$::env(CLOCK_TREE) ? "" : ", ideal clocks"}]"
 puts $report [format "%-12s %-6s %10s %12s" group check WNS TNS]
 foreach {delay corner check} {max ss setup min ss hold min ff hold} {
     foreach row [slack_by_group $delay $corner] {
@@ -60,7 +67,6 @@ puts $report ""
 close $report
 
 # Add the worst paths of each clock and the electrical checks
-set report_file $::env(REPORTS_DIR)/3_timing.rpt
 report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 3 >> $report_file

@@ -90,32 +90,21 @@ foreach inst [$block getInsts] {
     dict lappend flops $port [list $inst [expr {$falling != $inverted}]]
 }
 
-# Find the first stages of synchronizers: a flop that takes a flop of another domain
-# straight, or a constant while its reset comes from a port. No chain may end on one.
-set domain_of [dict create]
-dict for {port members} $flops {
-    foreach member $members {
-        dict set domain_of [[lindex $member 0] getName] $port
-    }
+# Accept a chain tail only if it has an asynchronous reset and is no synchronizer's first
+# stage. A tail without reset leaves scan_out unknown after reset in operation, and a first
+# stage that drives a port breaks its synchronizer.
+proc has_reset {flop} {
+    return [expr {[$flop findITerm RESET_B] ne "NULL" || [$flop findITerm SET_B] ne "NULL"}]
 }
-proc first_stage {flop port} {
-    global domain_of
-    set net [[$flop findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
-        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set source [$driver getInst]
-    if {[dict exists $domain_of [$source getName]]} {
-        return [expr {[dict get $domain_of [$source getName]] ne $port}]
-    }
-    return [string match *conb* [[$source getMaster] getName]]
+
+proc good_tail {flop} {
+    return [expr {[has_reset $flop] && ![string match *sync_meta* [$flop getName]]}]
+}
+
+# Accept a chain head only if it has no asynchronous reset. The release tree settles only on
+# the second clock edge of shift, so a head that it clears could lose the first bit.
+proc good_head {flop} {
+    return [expr {![has_reset $flop]}]
 }
 
 # Order a domain's flops into chains: equal counts in vertical stripes, each run down its west
@@ -188,6 +177,78 @@ proc serpentine {items direction} {
     return $ordered
 }
 
+# Give a chain without a flop that passes a test the nearest such flop of another chain that
+# has several, in exchange for its own flop nearest to it, so that chain lengths stay the same.
+# The lanes hold long runs of flops without reset, and the control logic long runs with one.
+proc borrow {chains chain test port} {
+    set insts [lindex $chains $chain]
+    if {[llength [lmap flop $insts {expr {[$test $flop] ? $flop : [continue]}}]]} {
+        return $chains
+    }
+    lassign [center [lindex $insts end]] x y
+    set best ""
+    for {set donor_index 0} {$donor_index < [llength $chains]} {incr donor_index} {
+        if {$donor_index == $chain} continue
+        set donor [lindex $chains $donor_index]
+        set candidates [lmap flop $donor {expr {[$test $flop] ? $flop : [continue]}}]
+        if {[llength $candidates] < 2} continue
+        foreach flop $candidates {
+            lassign [center $flop] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $donor_index $flop]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no chain on $port can spare a flop that passes $test for chain $chain"
+    }
+    lassign $best distance donor_index flop
+
+    # Give back the chain's own flop that lies nearest the one it takes
+    lassign [center $flop] x y
+    set given 0
+    set nearest ""
+    for {set index 0} {$index < [llength $insts]} {incr index} {
+        lassign [center [lindex $insts $index]] own_x own_y
+        set own_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+        if {$nearest eq "" || $own_distance < $nearest} {
+            set nearest $own_distance
+            set given $index
+        }
+    }
+    set donor [lindex $chains $donor_index]
+    set position [lsearch -exact $donor $flop]
+    lset chains $donor_index [lreplace $donor $position $position [lindex $insts $given]]
+    lset chains $chain [lreplace $insts $given $given $flop]
+    puts [format "Scan: %s chain %d takes %s from chain %d for %s, %.0f um away" $port $chain \
+              [$flop getName] $donor_index $test [expr {$distance / double($::dbu)}]]
+    return $chains
+}
+
+# Start every chain on a good head, behind any falling-edge flops, and end it on a good tail
+proc arrange_ends {chains port} {
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set chains [borrow $chains $chain good_tail $port]
+        set chains [borrow $chains $chain good_head $port]
+    }
+    set result {}
+    foreach insts $chains {
+        for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+            if {[good_tail [lindex $insts $index]]} break
+        }
+        set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
+        if {![good_head [lindex $insts 0]]} {
+            for {set index 0} {$index < [llength $insts]} {incr index} {
+                if {[good_head [lindex $insts $index]]} break
+            }
+            set insts [concat [list [lindex $insts $index]] [lreplace $insts $index $index]]
+        }
+        lappend result $insts
+    }
+    return $result
+}
+
 # Stitch scan_in to scan_out through each chain
 set chain_index 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -196,16 +257,9 @@ foreach {port count} $::env(SCAN_CHAINS) {
     if {![dict exists $flops $port]} {
         error "no scan flops on $port"
     }
-    foreach chain [order_chains [dict get $flops $port] $count] {
-        set insts [lmap item $chain {lindex $item 0}]
-        set tail [lindex $insts end]
-        if {[first_stage $tail $port]} {
-            for {set index [expr {[llength $insts] - 2}]} {$index >= 0} {incr index -1} {
-                if {![first_stage [lindex $insts $index] $port]} break
-            }
-            set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
-        }
-
+    set chains [lmap chain [order_chains [dict get $flops $port] $count] {lmap item $chain {lindex $item 0}}]
+    set chains [arrange_ends $chains $port]
+    foreach insts $chains {
         set previous [port_net "scan_in\[$chain_index\]"]
         foreach flop $insts {
             [$flop findITerm SCD] connect $previous

@@ -15,8 +15,11 @@ SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 export SLOW_LIB_FILE = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILE = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB_FILE = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_KIT_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_KIT_LEF = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export MACRO_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # Synthesis
 export SYNTH_EFFORT = medium
@@ -35,7 +38,7 @@ export KEEP_OUT = 400 400
 export TAP_DISTANCE = 14
 export MACRO_PLACE_HALO = 5 5
 export MACRO_PLACE_CHANNEL = 60 60
-export MACRO_EDGE_SPACE = 40
+export MACRO_EDGE_SPACE = 20
 export MACRO_ROW_PITCH = 6.9
 export MACRO_TOP_OFFSET = 0.8
 export MACRO_CE_PATTERN = *u_ce_unit*
@@ -48,7 +51,9 @@ FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN KEEP_OUT TA
 
 # Scan
 export SCAN_CHAINS = dsp_clk 14 cnv_clk 1 hclk 1
-SCAN_VARIABLES = SCAN_CHAINS
+# Reset synchronizers and the dsp release tree stay plain flops, off every chain
+export SCAN_EXCLUDE = u_dsp_reset_sync.* u_cnv_reset_sync.* u_hclk_reset_sync.* u_dsp_reset_tree.*
+SCAN_VARIABLES = SCAN_CHAINS SCAN_EXCLUDE
 
 # Power grid
 export PDN_RAIL_WIDTH = 0.48
@@ -70,5 +75,38 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SRAM_LOAD_STRIP = 15
+# Widest gap between two SRAMs that gets a soft blockage: the array's channels and the pass
+# between the array and the history SRAM
+export PLACE_BLOCKED_GAP = 200
 PLACE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-    GPL_ROUTABILITY_DRIVEN OR_SEED CELL_PAD_IN_SITES_DETAIL_PLACEMENT SRAM_LOAD_STRIP DONT_USE_CELLS
+    GPL_ROUTABILITY_DRIVEN OR_SEED CELL_PAD_IN_SITES_DETAIL_PLACEMENT SRAM_LOAD_STRIP PLACE_BLOCKED_GAP \
+    DONT_USE_CELLS
+
+# Clock tree
+export MIN_CLOCK_ROUTING_LAYER = met3
+# The dsp_clk trunk runs from the south pin to the centroid of its registers
+export CTS_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNK_SPACING = 700
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Skew bound of the tree builder, which leaves 0.15 ns of the 0.6 ns limit to routing
+export CTS_MAX_SKEW = 0.45
+export CTS_CLUSTER_SIZE = 12
+# Slew at the slow corner, about 150 ps at the typical one
+export CTS_MAX_SLEW = 0.2
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+CTS_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CTS_TRUNK_BUFFER \
+    CTS_TRUNK_SPACING CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MAX_SLEW SETUP_SLACK_MARGIN \
+    HOLD_SLACK_MARGIN DONT_USE_CELLS
+
+# Global routing
+export GRT_LAYER_ADJUSTMENTS = met1 0.4 met2 0.3 met3 0.1 met4 0.1
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+GRT_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
+    ANTENNA_DIODE ANTENNA_RATIO_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS
+
+# Detailed routing and finish
+DRT_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+FINISH_VARIABLES = FILL_CELLS
