@@ -1,8 +1,8 @@
-# Continuous integration steps
+# Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-function ci-flow ci-early ci-floorplan ci-checks
+CI_STEPS = ci-tables ci-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci signoff $(CI_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
 ci:
@@ -19,6 +19,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
+FINAL_LAYOUT = $(RESULTS_DIR)/6_final.odb
+
 # Generated tables match their generator
 ci-tables:
 	python3 scripts/gen_tables.py --check
@@ -27,8 +30,8 @@ ci-tables:
 ci-function:
 	$(SIGNOFF) run signoff/kenora_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-# Full-size flow through detailed placement
-ci-flow: flow
+# Full-size flow through detailed routing, fill and the GDS
+ci-layout: layout
 
 # Constraints and taps on the placed layout
 ci-early: signoff-early
@@ -36,5 +39,46 @@ ci-early: signoff-early
 # Floorplan and scan targets, and the check seen failing on a bad layout
 ci-floorplan: check-floorplan check-floorplan-bad
 
-# Reset and scan-shift simulations, each also seen failing on a bad case
-ci-checks: reset-x reset-x-bad scan-shift scan-shift-bad
+# Reset and scan-shift simulations on the RTL and the final netlist, each also seen failing on a bad case
+ci-checks: ci-layout
+	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_LAYOUT)
+	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad
+
+# Last netlist of the flow proved equal to the RTL, and the proof seen failing on a changed netlist
+ci-equiv: ci-layout
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
+	$(MAKE) --no-print-directory equiv-bad
+
+# Unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router
+# violations and slack on the routed layout; misses that signoff/pending lists leave it open
+ci-signoff: ci-layout
+	$(SIGNOFF) run signoff/kenora_ec.toml --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack --out build/signoff_layout
+
+# Whole sign-off from a clean checkout: the layout, the command, and the project's own checks.
+# Every part runs even after a failure, and the target fails if any part failed.
+SIGNOFF_PARTS = signoff-command check-clocks check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
+
+.PHONY: $(SIGNOFF_PARTS)
+
+signoff: layout
+	@failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo "signoff: $$part"; \
+	    $(MAKE) --no-print-directory $$part || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
+	done; \
+	echo "signoff: $$failed parts failed"; \
+	test $$failed -eq 0
+
+signoff-command:
+	$(SIGNOFF) run signoff/kenora_ec.toml --out build/signoff
+
+signoff-reset-x:
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
+
+signoff-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_LAYOUT)
+
+signoff-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
