@@ -354,10 +354,11 @@ returns.
      - 8 hclk periods (107 ns)
      - Returns every register to its default, releases both stop requests,
        aborts a pending read and clears the error bits. A configuration
-       update that was in flight completes in the dsp domain with the values
-       it carried. The register port then waits for the dsp side's
-       acknowledge to fall, shows ``CONFIG_PENDING``, and sends the defaults
-       by a normal update.
+       update whose request the dsp side has already seen completes there
+       with the values it carried. One that the dsp side has not seen,
+       because dsp_clk is stopped, is never applied. The register port then
+       waits for the dsp side's acknowledge to fall, shows
+       ``CONFIG_PENDING``, and sends the defaults by a normal update.
 
 A reset of one domain never changes a register of a running domain, except
 through the documented effects above. The converter FIFO pointers are
@@ -522,9 +523,11 @@ Requests that meet
        set after release, the acknowledge rises again within 16 cycles. An
        hclk reset clears both requests.
    * - hclk reset during a configuration update or a read
-     - The update in flight completes in the dsp domain with the values it
-       carried. A pending read is aborted and its answer is dropped. The
-       defaults are then sent by a normal update.
+     - An update that the dsp side has seen completes there with the values
+       it carried, and one that it has not seen is dropped. The holding
+       registers never change while the dsp side may be taking them. A
+       pending read is aborted and its answer is dropped. The defaults are
+       then sent by a normal update.
    * - Configuration write while the previous update is pending
      - The register takes the value at once. It is sent by the next update,
        which starts when the pending one has completed.
