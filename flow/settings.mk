@@ -25,7 +25,8 @@ export MACRO_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export SYNTH_EFFORT = medium
 export SYNTH_SDC_FILE = constraints/kenora_ec_func.sdc
 # Keep enable flops out, since their scan twins add a second mux to every path
-export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+# Sort the list, which also drops the copies that each nested make would append again
+export DONT_USE_CELLS := $(sort $(DONT_USE_CELLS) sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1)
 SYNTH_VARIABLES = DESIGN_NAME SYNTH_EFFORT DONT_USE_CELLS
 
 # Floorplan
