@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
 requirements. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. The status column says
-whether that test has run and passed on the design as it stands.
+reason for none, and the test or run that covers it. Every test named has
+run and passed on the design as it stands, except where the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,9 @@ whether that test has run and passed on the design as it stands.
      - medium
      - Three-valued sign. A zero sample, masked history included, leaves its
        tap unchanged.
-     - bench run ``stops`` with taps read back and compared with the model
+     - bench run ``stops``: a restart under a constant ADC offset with a
+       stream of zeros, taps read inside and after the hold and compared with
+       the model
    * - R3
      - The loop table registered the error copies and updated the taps in the
        same cycle, which cannot be built, and left the sign index one off
@@ -74,8 +77,9 @@ whether that test has run and passed on the design as it stands.
      - After its reset the register port raises no request until it sees the
        acknowledge low, and shows ``CONFIG_PENDING`` meanwhile. The holding
        registers have no reset.
-     - bench run ``resets``, hclk reset during an update and a read, with
-       dsp_clk stopped and running
+     - bench run ``resets``: hclk reset with an echo update and a tap read
+       outstanding, with dsp_clk stopped and running, and swept across an
+       update and a read
    * - R8
      - A cnv reset cleared the dsp-side FIFO pointers while the echo core
        popped, and a dsp reset could send a DAC sample twice.
@@ -111,20 +115,22 @@ whether that test has run and passed on the design as it stands.
      - medium
      - A designed met4 trunk to the register centroid with repeaters at most
        700 um apart.
-     - the project's skew and insertion script at every corner, after the
-       tree
+     - ``make check-clocks`` at every corner and mode. It fails: dsp_clk
+       insertion is 4.649 ns at the slow corner, listed as open
    * - R13
      - Capturing SRAM read data 150 um from the pin loads ``dout`` beyond its
        27.6 fF limit.
      - medium
      - Each ``dout`` bit is captured or buffered within 100 um of routed wire.
-     - sign-off electrical, and the floorplan check of the capture distance
+     - sign-off ``electrical``, and ``make check-floorplan``, which finds no
+       ``dout`` load over 100 um
    * - R14
      - Falling-edge ADC flops inside a rising-edge chain make the chain shift
        one bit short.
      - medium
      - The falling-edge flops stand at the head of the cnv_clk chain.
-     - the scan shift simulation through every chain
+     - ``make scan-shift`` on the final netlist, with the 14 falling-edge
+       flops at the head of chain 14
    * - R15
      - The dsp stop acknowledge runs through two synchronizers each way and
        reaches 16.0 cycles with one extra cycle in each, so any added register
@@ -137,7 +143,7 @@ whether that test has run and passed on the design as it stands.
      - The unit table added up to 86,000 cells, not 85,000.
      - low
      - Corrected to 70,000 in lanes and 15,000 elsewhere.
-     - cell count at the first synthesis
+     - cell count at the first synthesis, in the run record on LANES
    * - R17
      - A cnv reset while dsp_clk was stopped with pairs queued made the
        writer copy the read pointer, moving the write pointer back while the
