@@ -90,8 +90,8 @@ $(1): $$(EQUIV_INPUTS)
 endef
 
 # A gate of the register port's write decode, which a few hclk cycles reach
-$(eval $(call equiv_bad_case,equiv-bad,u_ahb_regs.write_index[0]))
+$(eval $(call equiv_bad_case,equiv-bad,u_ahb_regs.write_index))
 
 # A gate of the interpolator's datapath, which only ADSL2+ framing and a whole symbol reach.
 # The proof gives no answer within the budget here, which fails this target.
-$(eval $(call equiv_bad_case,equiv-bad-datapath,u_tx_interp.operand_sample[0][9]))
+$(eval $(call equiv_bad_case,equiv-bad-datapath,u_tx_interp.operand_sample))

@@ -10,15 +10,16 @@ parser.add_argument("netlist")
 parser.add_argument("copy")
 parser.add_argument("--cell", default="sky130_fd_sc_hd__nand2_1")
 parser.add_argument("--swap", default="sky130_fd_sc_hd__nor2_1")
-parser.add_argument("--reads", default="u_ahb_regs.write_index[0]",
-                    help="a net that the gate reads, such as a register output of the RTL")
+parser.add_argument("--reads", default="u_ahb_regs.write_index",
+                    help="start of the name of a net that the gate reads, such as a register of the RTL")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
     text = source.read()
 
-# Find the first such gate that reads the net, by either of its spellings
-net = re.escape("\\" + args.reads + " ") + "|" + re.escape(args.reads) + r"(?=[\s)])"
+# Find the first such gate that reads a net of that name, by either of its spellings,
+# because synthesis may pick another bit of the register for the gate at each run
+net = re.escape("\\" + args.reads) + r"[^\s)]*\s" + "|" + re.escape(args.reads) + r"[^\s)]*(?=[\s)])"
 instance = re.compile(r"^\s*" + re.escape(args.cell) + r"\s+(\S+)\s*\(([^;]*?)\);", re.M)
 for match in instance.finditer(text):
     if re.search(r"\.\w+\(\s*(?:" + net + r")\s*\)", match.group(2)):
