@@ -137,12 +137,76 @@ foreach iterm [$root_net getITerms] {
     $iterm connect $tap_net
 }
 
-# Legalize the repeaters and keep them as placed
+# Give every clock gate with few registers its own leaf buffers, and move the gate to their
+# middle. The tree builder put a root buffer and two levels behind each gate, up to 1.4 ns with
+# gates left up to 1.1 mm from their registers, and the tree had to reach them that much earlier.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_GATE_LEAF_BUFFER)]
+set own_nets {}
+set leaf_buffers {}
+foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_clock_cell [$iterm getInst]]} {
+            set sinks {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2 || [llength $sinks] > $::env(CTS_GATE_LEAF_LIMIT)} continue
+
+    # Cut the registers into equal groups along the longer side of their extent
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($::env(CTS_GATE_LEAF_SIZE))))}]
+    set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
+
+    # Drive each group from a buffer at its centroid
+    set leaf_xs {}
+    set leaf_ys {}
+    for {set index 0} {$index < $groups} {incr index} {
+        set members [lrange $sinks [expr {$index * $per_group}] [expr {($index + 1) * $per_group - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members]}]
+        set buffer [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf_$index"]
+        $buffer setLocation [expr {int($x - [$leaf_master getWidth] / 2)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block "[$gate getName]_leaf_net_$index"]
+        $leaf_net setSigType CLOCK
+        foreach sink $members {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm X] connect $leaf_net
+        lappend own_nets $leaf_net
+        lappend leaf_buffers $buffer
+        lappend leaf_xs $x
+        lappend leaf_ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$leaf_xs] / [llength $leaf_xs]}]
+    set y [expr {[tcl::mathop::+ {*}$leaf_ys] / [llength $leaf_ys]}]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend own_nets $gated_net
+}
+puts "Clock tree: [llength $leaf_buffers] leaf buffers behind [expr {[llength $own_nets] - [llength $leaf_buffers]}] clock gates"
+
+# Legalize the repeaters, gates and leaf buffers, and keep the repeaters as placed
 detailed_placement
 foreach buffer $trunk {
     $buffer setPlacementStatus FIRM
     set_dont_touch [$buffer getName]
     set_dont_touch [[[$buffer findITerm A] getNet] getName]
+}
+foreach buffer $leaf_buffers {
+    set_dont_touch [$buffer getName]
 }
 
 # Build the trees behind clock gates and inverters first. The tree builder balances only
@@ -151,7 +215,11 @@ foreach buffer $trunk {
 set roots [list $tap_net [[$block findBTerm cnv_clk] getNet] [[$block findBTerm hclk] getNet]]
 set branch_nets {}
 foreach root $roots {
-    lappend branch_nets {*}[lrange [clock_nets $root] 1 end]
+    foreach net [lrange [clock_nets $root] 1 end] {
+        if {$net ni $own_nets} {
+            lappend branch_nets $net
+        }
+    }
 }
 set tree_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
                       -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
@@ -162,8 +230,10 @@ clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] {*}$tree_options
 detailed_placement
 estimate_parasitics -placement
 
-# Report the insertion delay at the slow corner, before any repair
+# Report the insertion delay at the slow corner, before any repair and without the on-chip
+# derates, as the clock check measures it
 report_cts -out_file $::env(REPORTS_DIR)/4_cts.txt
+unset_timing_derate
 set latency_report $::env(REPORTS_DIR)/4_cts_latency.txt
 with_output_to_variable latency {
     report_clock_latency -corner ss -digits 3

@@ -128,8 +128,11 @@ foreach row {0 1 2} {
 }
 
 # Place the history SRAM in the east strip, one channel above the keep-out. Placed higher,
-# beside the CE array, it left a long channel that global routing overflowed.
-set x [expr {$core_x2 - $edge - $macro_width}]
+# beside the CE array, it left a long channel that global routing overflowed. It stands closer
+# to the east edge than the array to its edges, because the pass between its corner and the
+# array's carries every wire between the southern and eastern lanes. At the array's edge space
+# that pass was 144 um wide and overflowed by 686 tracks, and 20 um more left 57.
+set x [expr {$core_x2 - $::env(MACRO_HISTORY_EDGE_SPACE) - $macro_width}]
 if {$x < $array_right + $channel_x} {
     error "the east strip is too narrow for the history SRAM"
 }
