@@ -22,9 +22,9 @@ except DRC, which finds 17 markers of two kinds (see below), and the record
 of figures. The project's own clock check fails on dsp_clk insertion delay.
 Each miss stands in [signoff/pending](signoff/pending) with its figure.
 
-The figures below come from the layout that commit 4831230 builds (`make
-layout`). The sign-off run read that layout, and a CI run from a clean clone
-of commit d0bf945 rebuilt a byte-identical final DEF. The SRAM macros have
+The figures below come from the layout that commit 408c76c builds (`make
+layout`), which the whole sign-off run read. CI runs from clean clones of
+commits cad9b26 and 408c76c passed all eight steps. The SRAM macros have
 typical timing and power views only, so every timing, power and IR figure
 that involves an SRAM is an estimate.
 
@@ -34,20 +34,20 @@ that involves an SRAM is an estimate.
 | --- | --- | --- | --- |
 | Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | sign-off `size` |
 | Throughput | 1.0 sample each way a converter cycle | 1.0 | bench `workload`, `FIGURE samples_per_cnv_cycle` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.369 ns (func, dsp_clk) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.084 ns (ff) | sign-off `slack` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.216 ns (func, dsp_clk) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.082 ns (ff) | sign-off `slack` |
 | Recovery and removal, every reset pin | met, no exception | met | sign-off `slack`, `exceptions` |
 | Port budgets, drivers, loads, derates | as the limits | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.380 / **4.649 ns** | `make check-clocks` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.056 / 1.920 ns | `make check-clocks` |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.028 / 1.966 ns | `make check-clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.470 / **4.180 ns** | `make check-clocks` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.050 / 1.979 ns | `make check-clocks` |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.025 / 1.803 ns | `make check-clocks` |
 | ADC latency | 16 dsp_clk cycles | 8 cycles | bench assertion, every run |
 | Stop acknowledge / return to service | 16 / 64 own cycles | met in 2 x 50 stops | bench `stops` |
-| Outline | about 1.3:1, 55% utilization | 3,077 x 2,383 um, 55.8% | sign-off `placement` |
+| Outline | about 1.3:1, 55% utilization | 3,077 x 2,383 um, 55.5% | sign-off `placement` |
 | Keep-out | 400 x 400 um at the south-east | empty on every layer | `make check-floorplan` |
 | Signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Static IR drop | 2% each rail | 0.79% (14.3 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | | 254 mW | sign-off `power`, estimate |
+| Static IR drop | 2% each rail | 0.77% (13.8 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | | 250 mW | sign-off `power`, estimate |
 | DRC | clean | **17 markers** (11 npc.2, 6 ct.1_b) | sign-off `drc` |
 | LVS, antennas, router | clean | clean | sign-off `lvs`, `antenna`, `routing` |
 | Equivalence, netlists vs RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
@@ -68,9 +68,10 @@ Open:
 - DRC: 11 npc.2 markers next to tie cells and 6 ct.1_b markers where the
   router reaches three scan flops with set. Neither is seen by the router's
   own checker.
-- dsp_clk insertion delay is 4.649 ns at the slow corner against 4.0 ns. The
-  gated branches behind the interpolator and SRAM capture clock gates are
-  slower than the free ones, so the tree builder reaches the gates early.
+- dsp_clk insertion delay is 4.180 ns at the slow corner against 4.0 ns.
+  Leaf buffers behind the small clock gates took it down from 4.649 ns. Two
+  other attempts, sub-taps on the trunk and the tree builder's options, did
+  not help (see runs/).
 - The locked limits plan 170,000 cells where the requirements plan 85,000,
   so the size check is looser than meant.
 - The equivalence proof gives no answer on a gate swapped deep in the
@@ -79,8 +80,12 @@ Open:
 - One mutant of the interpolator (an operand valid flag stuck at 1) survives
   the bench. A proof outside the repository showed that it changes no
   output.
-- The hand-off views (LEF, Liberty, SPEF, both SDCs) are not yet written by
-  the flow. The GDS and the final netlist are.
+- `make signoff` was not run as one command in this session. Its parts (the
+  layout, the whole sign-off command and each of the project's checks) were
+  run one by one on the same layout.
+- Global routing ends 57 tracks over its adjusted capacity at the pass
+  between the CE array and the history SRAM. Every such edge has free real
+  tracks, and the router finishes with no violation.
 
 ## Using the repository
 
@@ -90,6 +95,7 @@ Open:
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 3.5 minutes on 8 threads |
 | `make signoff` | the layout, the whole sign-off command and the project's own checks |
+| `make handoff` | the hand-off views: GDS, LEF, a Liberty model and SPEF for each corner, the netlist, and the SDC of both modes |
 | `make check-floorplan`, `make check-clocks` | the floorplan and scan targets, and clock skew and insertion at every corner and mode |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
 
