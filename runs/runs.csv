@@ -12,3 +12,4 @@ flow_try5_pass,2026-12-25,21fd276+,global route,,,,,686,,,region adjustments ove
 flow_try6_history_edge,2026-12-25,21fd276+,route,,,,,57,0,,history SRAM flush with the east core edge (MACRO_HISTORY_EDGE_SPACE 0): pass 144 to 164 um wide; overflow 686 to 57 at the first route and 44 after repair (free tracks left); router clean; kept
 flow_46_leaves,2026-12-25,21fd276+,final,103570,0.445,0.000,0.104,686,0,1043218,leaf buffers behind the clock gates: dsp_clk insertion 4.176 ns at ss on the final layout (limit 4.0) and skew 0.482 ns; overflow 686 then 661 after repair (free tracks left); sign-off slack electrical parasitics routing antenna placement macros and grid pass (setup 0.539 hold 0.093); hand-off views written
 flow_46_east_edge,2026-12-25,21fd276+,final,103354,0.091,0.000,0.092,57,0,1027877,leaf buffers behind the clock gates and the history SRAM at the east core edge: dsp_clk insertion 4.180 ns at ss on the final layout (limit 4.0) and skew 0.470 ns; overflow 57 then 44 after repair (free tracks left); sign-off slack electrical parasitics routing antenna placement macros and grid pass (setup 0.216 hold 0.082); hand-off views written
+final_408c76c,2026-12-25,408c76c,signoff,103354,0.216,0.000,0.082,57,12,1027877,whole sign-off in both modes at every corner: every check passes but drc (12 npc.2) and record (written afterwards); dsp_clk insertion 4.180 ns at ss

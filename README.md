@@ -18,8 +18,8 @@ and east, and the keep-out at the south-east corner.
 
 The design is not signed off. It has been taken from RTL to a merged GDS, and
 the whole sign-off command passes every check in both modes at every corner
-except DRC, which finds 17 markers of two kinds (see below), and the record
-of figures. The project's own clock check fails on dsp_clk insertion delay.
+except DRC, which finds 12 npc.2 markers, and the record of figures, which
+was written after that run. The project's own clock check fails on dsp_clk insertion delay.
 Each miss stands in [signoff/pending](signoff/pending) with its figure.
 
 The figures below come from the layout that commit 408c76c builds (`make
@@ -48,7 +48,7 @@ that involves an SRAM is an estimate.
 | Signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
 | Static IR drop | 2% each rail | 0.77% (13.8 mV) | sign-off `ir`, estimate |
 | Power, 17a workload | | 250 mW | sign-off `power`, estimate |
-| DRC | clean | **17 markers** (11 npc.2, 6 ct.1_b) | sign-off `drc` |
+| DRC | clean | **12 markers** (npc.2) | sign-off `drc` |
 | LVS, antennas, router | clean | clean | sign-off `lvs`, `antenna`, `routing` |
 | Equivalence, netlists vs RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` |
@@ -65,9 +65,9 @@ IR drop, and LVS.
 
 Open:
 
-- DRC: 11 npc.2 markers next to tie cells and 6 ct.1_b markers where the
-  router reaches three scan flops with set. Neither is seen by the router's
-  own checker.
+- DRC: 12 npc.2 markers, which the router's own checker does not see. The
+  tie cells are padded at every legalization, and the cause is not yet
+  found. The 6 ct.1_b markers of the first 46-lane layout are gone.
 - dsp_clk insertion delay is 4.180 ns at the slow corner against 4.0 ns.
   Leaf buffers behind the small clock gates took it down from 4.649 ns. Two
   other attempts, sub-taps on the trunk and the tree builder's options, did
