@@ -9,29 +9,32 @@ because CI runs them on the same RTL. It took 33 minutes, most of it in DRC.
    :header-rows: 1
 
    * - Figure
-     - First 46-lane run
+     - Layout of commit 4831230
      - This run
    * - setup slack, func, ss
-     - +0.257 ns
+     - +0.369 ns
      - +0.216 ns
    * - hold slack, ff
-     - +0.072 ns
+     - +0.084 ns
      - +0.082 ns
    * - dsp_clk insertion, ss (project's check)
-     - 4.891 ns
+     - 4.649 ns
      - 4.180 ns
    * - global-routing overflow
-     - 1,222 tracks
+     - 1,216 tracks
      - 57 tracks
    * - DRC markers
-     - 12 (npc.2)
+     - 17 (11 npc.2, 6 ct.1_b)
      - 12 (npc.2)
    * - IR drop
-     - not run
+     - 0.79%
      - 0.77%
    * - power
-     - not run
+     - 254 mW
      - 250 mW
+
+The setup slack fell by 0.15 ns, because the history SRAM moved to the east
+edge and lengthened some paths to the lanes, and it is still positive.
 
 Every check passed but two. DRC found 12 npc.2 markers::
 
