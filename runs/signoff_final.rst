@@ -33,8 +33,8 @@ because CI runs them on the same RTL. It took 33 minutes, most of it in DRC.
      - 254 mW
      - 250 mW
 
-The setup slack fell by 0.15 ns, because the history SRAM moved to the east
-edge and lengthened some paths to the lanes, and it is still positive.
+The setup slack fell by 0.15 ns with the new floorplan and clock tree, and
+it is still positive. Its cause was not analysed.
 
 Every check passed but two. DRC found 12 npc.2 markers::
 
