@@ -161,7 +161,7 @@ otherwise.
      - ``TX_ENABLE`` defaults to 0. The dsp domain loads framing only when
        the path is disabled and drained, and keeps the path disabled until
        then.
-     - bench run ``resets``, review case 2
+     - bench run ``adsl``, review case 2
    * - R19
      - An AHB address phase in the first hclk cycle after ``hrst_n`` rose was
        lost, because the register port was still held by its synchronizer.
