@@ -19,6 +19,8 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 include checks.mk
 include ci.mk
 include equiv.mk
+include handoff.mk
+-include bench.mk
 
 export RTL_FILE_LIST = $(RESULTS_DIR)/rtl.f
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -146,39 +148,6 @@ layout: route-flow finish gds $(REPORTS_DIR)/6_timing.rpt $(REPORTS_DIR)/6_final
 
 doc-image: $(REPORTS_DIR)/3_place.png
 	STAGE_INPUT=$(RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout.png IMAGE_SIZE=640 $(IMAGE) flow/image.py
-
-# Hand-off views
-# The abstract and the netlist come from one session, and the constraints of each mode and the
-# Liberty model and SPEF of each corner from a session of their own.
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_FILES = $(foreach name,.lef .v _func.sdc _shift.sdc .gds,$(HANDOFF_DIR)/$(DESIGN_NAME)$(name)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
-
-handoff: $(HANDOFF_FILES)
-	@ls -l $(HANDOFF_DIR)
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(call stamps,flow/handoff.tcl $(RESULTS_DIR)/6_final.odb)
-	@mkdir -p $(@D)
-	STAGE_INPUT=$(RESULTS_DIR)/6_final.odb HANDOFF_DIR=$(@D) $(PNR) -log $(LOG_DIR)/handoff.log flow/handoff.tcl > /dev/null
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
-
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(call stamps,flow/handoff_mode.tcl $(RESULTS_DIR)/6_final.odb \
-                                     constraints/kenora_ec_$$*.sdc constraints/kenora_ec_func.sdc)
-	@mkdir -p $(@D)
-	STAGE_INPUT=$(RESULTS_DIR)/6_final.odb HANDOFF_DIR=$(@D) HANDOFF_MODE=$* \
-	    $(PNR) -log $(LOG_DIR)/handoff_$*.log flow/handoff_mode.tcl > /dev/null
-
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(call stamps,flow/handoff_corner.tcl $(RESULTS_DIR)/6_final.odb \
-                                     constraints/kenora_ec_func.sdc)
-	@mkdir -p $(@D)
-	STAGE_INPUT=$(RESULTS_DIR)/6_final.odb HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* \
-	    HANDOFF_LIB=$(word 1,$(HANDOFF_$*)) HANDOFF_RC_RULES=$(word 2,$(HANDOFF_$*)) \
-	    $(PNR) -log $(LOG_DIR)/handoff_$*.log flow/handoff_corner.tcl > /dev/null
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
 
 # Floorplan and scan check
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(SC_LEF) --lef $(MACRO_LEF_FILES) \
