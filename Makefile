@@ -197,6 +197,18 @@ check-clocks-bad: $(CLOCK_LAYOUT)
 	    echo "FAIL: check_clocks.tcl did not run, see $(LOG_DIR)/check_clocks_bad.log"; exit 1; \
 	fi
 
+# dsp_clk latency breakdown at the slow corner
+# The latest register clock pins and every SRAM clock pin, stage by stage, with cell and wire
+# delay apart, from the routed layout or from any earlier database with placement wires.
+LATENCY_LAYOUT ?= $(RESULTS_DIR)/6_final.odb
+LATENCY_PARASITICS ?= extracted
+LATENCY_COUNT ?= 10
+LATENCY_REPORT ?= $(REPORTS_DIR)/$(basename $(notdir $(LATENCY_LAYOUT)))_latency.txt
+
+clock-latency:
+	LATENCY_LAYOUT=$(LATENCY_LAYOUT) LATENCY_PARASITICS=$(LATENCY_PARASITICS) LATENCY_COUNT=$(LATENCY_COUNT) \
+	    LATENCY_REPORT=$(LATENCY_REPORT) $(PNR) -log $(LOG_DIR)/clock_latency.log scripts/clock_latency.tcl | grep '^clock-latency:'
+
 # Constraints and taps before routing
 signoff-early: $(RESULTS_DIR)/3_3_place_dp.odb
 	$(SIGNOFF) run signoff/kenora_ec.toml --early $(RESULTS_DIR)/3_3_place_dp.def --out build/signoff_early
