@@ -1,91 +1,515 @@
 Kenora-EC integration notes
 ===========================
 
-These notes are for you if you place Kenora-EC in the modem chip and write
-the software that drives it. The ports, budgets and registers are in the
-interface document, and the function in the specification.
+Kenora-EC is the transmit front end and echo canceller of the modem, hardened
+as one flat block, ``kenora_ec``, in sky130hd. It holds about 85,000 logic
+cells and ten 512 x 32 SRAMs, and it runs on three asynchronous clocks. These
+notes are for you if you place the block in the chip, build its clocks,
+resets and supplies, or write the software that starts and stops it. What the
+block does at its ports and registers is in the interface document, and its
+function in the specification.
 
-Placement in the chip
----------------------
+Figures taken from a layout name it. The current figures come from the
+layout of commit 408c76c, which is not the final layout, so each topic keeps
+them in a table of its own. Figures that rest on the SRAM models are marked
+as estimates, because the kit gives the SRAM a typical timing view only and
+the power figures count an assumed 5 mW for each SRAM.
 
-The block is one flat hard macro, ``kenora_ec``, with signal pins on met2
-and met3 and its power grid on met4 and met5. The chip grid joins the met5
-straps at the west and east edges. The 400 x 400 um keep-out at the
-south-east corner is empty on every layer, so you can place the converter's
-sampling PLL next to it. The converter pins and ``cnv_clk`` sit on the south
-edge just west of the keep-out, and should face the AFE. The transmit stream
-enters on the west edge, the cancelled receive stream leaves on the east
-edge, and the AHB, test pins, ``hclk`` and ``hrst_n`` are on the north edge.
+Outline and keep-out
+--------------------
 
-Clocks and resets
------------------
+The block is a rectangle of 3,077.40 x 2,382.72 um. A 400 x 400 um keep-out
+fills its south-east corner, where the converter's sampling PLL needs quiet
+substrate. It holds no cell, no signal wire and no part of the power grid. In
+the GDS of the layout of commit 408c76c the keep-out contains only the
+outline and blockage markers, and no drawn shape.
 
-dsp_clk must be locked to the converter's VCXO at three times the converter
-rate. The block does not need that lock for correct operation, only for
-throughput: the echo core needs three dsp_clk cycles per converter cycle.
-The three clocks are otherwise asynchronous.
+Signals of the block route on met1 to met4, and its power grid uses met4 and
+met5. The abstract blocks every layer from the wells to met5 over the whole
+outline, keep-out included, so chip wires can neither cross the block nor
+enter the keep-out.
 
-Each reset is asserted asynchronously and released through the block's own
-synchronizers, so you can drive the resets from the reset controller without
-synchronizing them. Hold each reset for at least its minimum length, which
-is 8 cnv_clk periods for ``dsp_rst_n`` and ``cnv_rst_n`` and 8 hclk periods
-for ``hrst_n``, with the domain's clock running. At power-up, assert all
-three together with every clock running.
+Pins
+----
 
-In scan shift, drive every clock port with the scan clock and set
-``scan_en`` and ``test_mode`` to 1. ``test_mode`` holds the synchronized
-resets inactive. Tie both to 0 in functional mode.
+Every signal pin sits on the edge that faces its partner. Pins on the north
+and south edges are on met2, and pins on the west and east edges on met3. The
+positions below are those of the layout of commit 408c76c, in um from the
+south-west corner.
 
-Bring-up sequence
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position
+   * - west
+     - ``tx_valid``, ``tx_ready``, ``tx_last``, ``tx_data[15:0]``
+     - y 872.1 to 896.6
+   * - east
+     - ``rx_valid``, ``rx_data[15:0]``
+     - y 1,057.1 to 1,078.8
+   * - south, centre
+     - ``dsp_clk``, ``dsp_rst_n``
+     - x 1,556.9 and 1,557.8
+   * - south, west of the keep-out
+     - ``cnv_clk``, ``cnv_rst_n``, ``cnv_stop_ack``, ``adc_data[13:0]``,
+       ``dac_valid``, ``dac_data[15:0]``
+     - x 2,377.5 to 2,407.9
+   * - north
+     - ``hclk``, ``hrst_n``, every ``ahb_*`` pin but ``ahb_trans[0]``,
+       ``dsp_stop_ack``, ``test_mode``, ``scan_out[15:0]``
+     - x 2,270.8 to 2,368.3
+   * - north
+     - ``scan_en``
+     - x 2,390.4
+   * - north, above the keep-out
+     - ``scan_in[15:0]``, ``ahb_trans[0]``
+     - x 2,985.6 to 3,027.0
+
+The block does not read ``ahb_trans[0]``, and the pin placer put it apart
+from the bus. The keep-out spans x 2,677.4 to 3,077.4 and y 0 to 400.
+
+Supplies
+--------
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V nominal.
+Inside, met1 rails feed the cells, and met4 vertical straps join them to met5
+horizontal straps that cross the whole die, the SRAMs included. The met4
+straps stop at the halo of each SRAM, whose own met4 supply columns are joined
+to the met5 straps by via4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+   * - met4
+     - vertical
+     - 1.6 um
+     - 54.4 um
+   * - met5
+     - horizontal
+     - 3.2 um
+     - 54.4 um, ``vssd1`` 27.2 um below ``vccd1``
+
+The chip grid joins the block at the ends of the met5 straps. Each strap has a
+supply pin on met5, 10 um long and as wide as the strap, at the west and at
+the east edge of the die. The straps that would cross the keep-out end at its
+boundary and have a pin at the west edge only. Connect every pin, since the IR
+drop below counts on all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins at the west edge
+     - Pins at the east edge
+     - Lower edge of the lowest and highest strap (y)
+   * - ``vccd1``
+     - 43
+     - 36
+     - 60.96 to 2,345.76 um
+   * - ``vssd1``
+     - 43
+     - 36
+     - 33.76 to 2,318.56 um
+
+These counts are those of the layout of commit 408c76c. The whole sign-off run
+of that layout gave the figures below at the typical corner in the 17a
+workload of the testbench, counting 5 mW for each SRAM. Both are estimates. The
+drop is taken from ideal sources at the strap ends, so the drop of the chip
+grid up to those ends adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Layout of commit 408c76c
+   * - static IR drop, each rail
+     - 2% of the supply
+     - at most 0.77% (13.8 mV), estimate
+   * - power
+     -
+     - 250 mW, estimate
+
+Clocks
+------
+
+The three clocks are asynchronous to one another, and each reaches only its
+own registers. dsp_clk must be locked to the converter's VCXO at three times
+the converter rate. The block stays correct without that lock, but the echo
+core needs three dsp_clk cycles for each converter cycle, so a slower dsp_clk
+loses throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Pin
+   * - ``dsp_clk``
+     - chip PLL, locked to the VCXO
+     - 105.984 MHz
+     - south, centre
+   * - ``cnv_clk``
+     - the converter's VCXO
+     - 35.328 MHz
+     - south, west of the keep-out
+   * - ``hclk``
+     - fabric clock
+     - 75 MHz
+     - north
+
+The clock trees were measured on the layout of commit 408c76c by ``make
+check-clocks``, against the limits given with the first row of each clock
+(insertion delay, then skew). It times each corner with extracted parasitics and without
+the on-chip derates, from the clock pin to the clock pin of every register
+and SRAM. The insertion delay is the latest arrival, and the skew is the
+latest less the earliest. Both modes give the same figures. The SRAM clock
+pins are among the dsp_clk sinks and take their load from the typical view,
+so the dsp_clk rows are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Skew
+   * - dsp_clk (4.0 and 0.6 ns)
+     - ss 1.60 V 100 C
+     - **4.180 ns**, estimate
+     - 0.470 ns, estimate
+   * - dsp_clk
+     - tt 1.80 V 25 C
+     - 2.405 ns, estimate
+     - 0.268 ns, estimate
+   * - dsp_clk
+     - ff 1.95 V -40 C
+     - 1.668 ns, estimate
+     - 0.205 ns, estimate
+   * - cnv_clk (4.5 and 0.7 ns)
+     - ss 1.60 V 100 C
+     - 1.979 ns
+     - 0.050 ns
+   * - cnv_clk
+     - tt 1.80 V 25 C
+     - 1.143 ns
+     - 0.033 ns
+   * - cnv_clk
+     - ff 1.95 V -40 C
+     - 0.793 ns
+     - 0.026 ns
+   * - hclk (5.0 and 0.7 ns)
+     - ss 1.60 V 100 C
+     - 1.803 ns
+     - 0.025 ns
+   * - hclk
+     - tt 1.80 V 25 C
+     - 1.045 ns
+     - 0.009 ns
+   * - hclk
+     - ff 1.95 V -40 C
+     - 0.731 ns
+     - 0.012 ns
+
+The dsp_clk insertion delay at the slow corner is over its limit. It stands
+as an open item of the project. To balance your own tree against the block,
+use the clock tree paths of the timing models, which give the insertion delay
+as a function of the slew at the pin.
+
+Port budgets
+------------
+
+Each budget is an input or output delay. Those of the synchronous ports
+count from the mean clock arrival at the block's registers. The hand-off
+constraints name, for each such port, the register clock pin that stands for
+that mean arrival. If you balance your tree to the block's insertion delay,
+your own registers see the same edge, and the budget is what is left for your
+side of the path. The converter ports count from the ``cnv_clk`` pin, because
+the converter launches and samples against the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``tx_valid``, ``tx_last``, ``tx_data``
+     - dsp_clk
+     - 0.0, 4.2 ns
+     -
+   * - ``tx_ready``
+     - dsp_clk
+     -
+     - 0.0, 4.2 ns
+   * - ``rx_valid``, ``rx_data``
+     - dsp_clk
+     -
+     - 0.0, 3.8 ns
+   * - ``dsp_stop_ack``
+     - dsp_clk
+     -
+     - 0.0, 4.7 ns
+   * - ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``,
+       ``ahb_wdata``, ``ahb_ready``
+     - hclk
+     - 0.0, 6.7 ns
+     -
+   * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+     - hclk
+     -
+     - 0.0, 6.7 ns
+   * - ``adc_data``
+     - cnv_clk, at the pin
+     - 2.0, 11.3 ns
+     -
+   * - ``dac_valid``, ``dac_data``
+     - cnv_clk, at the pin
+     -
+     - 0.0, 12.7 ns
+   * - ``cnv_stop_ack``
+     - cnv_clk
+     -
+     - 0.0, 14.1 ns
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - dsp_clk
+     - 0.0, 4.7 ns
+     - 0.0, 4.7 ns
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - cnv_clk (``scan_in[14]`` from the falling edge)
+     - 0.0, 14.1 ns
+     - 0.0, 14.1 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - hclk
+     - 0.0, 6.7 ns
+     - 0.0, 6.7 ns
+
+``adc_data`` must be valid from 11.3 ns after a rising edge of ``cnv_clk``
+until 2.0 ns after the next one, and ``dac_data`` is due 12.7 ns before the
+next rising edge. In the shift mode every input and output has 0.0 to 20.0 ns
+of the 40 ns scan clock, counted from the mean arrival of the port's own
+clock, and ``scan_en`` is timed against all three.
+
+The budgets assume that every input is driven by a
+``sky130_fd_sc_hd__buf_4`` and that every output drives 10 fF. A weaker
+driver or a larger load needs the block to be timed again in your
+environment. The resets are asynchronous, and only the wire from each reset
+pin to its synchronizer is bounded, to one dsp_clk period in the functional
+mode.
+
+Resets
+------
+
+Each domain has its own active-low reset, which you can drive straight from
+the chip's reset controller. The block asserts each reset at once and
+releases it through a two-flop synchronizer of its own clock, and the dsp
+domain then through a release tree of two registered levels. Hold each reset
+for at least the minimum length given in the interface document, with the
+clock of its domain running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Logic released after
+   * - ``dsp_rst_n``
+     - dsp_clk
+     - the 4th rising dsp_clk edge after ``dsp_rst_n`` rises
+   * - ``cnv_rst_n``
+     - cnv_clk
+     - the 2nd rising cnv_clk edge after ``cnv_rst_n`` rises
+   * - ``hrst_n``
+     - hclk
+     - the 2nd rising hclk edge after ``hrst_n`` rises
+
+After a dsp reset the dsp side reports ready to the link 25 dsp_clk cycles
+after its release, counted while it sees the cnv domain out of reset.
+``tx_ready`` stays low until the register port has sent the whole
+configuration again, which it does without being asked.
+
+At power-up, assert all three resets together with every clock running, so
+that the converter FIFO pointers are cleared. Do the same after scan test,
+because shifting leaves test data in flops that no reset clears. A reset of
+one domain while another domain's clock is stopped is allowed. ``test_mode``
+holds every synchronized reset inactive, so tie it to 0 in operation.
+
+Stopping and restarting a clock
+-------------------------------
+
+The power manager may stop dsp_clk and the converter may stop cnv_clk, each
+only after the block has acknowledged a stop request. hclk must keep running.
+A stop keeps the taps, and no sample is lost or sent twice at a crossing.
+
+1. Set ``DSP_STOP`` or ``CNV_STOP`` in ``STOP``.
+2. Wait for ``dsp_stop_ack`` or ``cnv_stop_ack`` (also ``STATUS`` bits 3 and
+   4).
+3. Stop the clock in its low phase.
+4. To restart, start the clock and clear the request, in either order.
+5. The acknowledge falls, and the link returns to service.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Limit
+   * - request written to acknowledge high
+     - 16 cycles of the domain's own clock
+   * - the later of clock back and request cleared, to link in service
+     - 64 cycles of the domain's own clock
+
+The stops run of the testbench checks both limits in each of 50 stops, with
+each of its two seeds. The stops come in random order of the two domains, and
+the request is cleared before or after the clock returns. Both requests may
+be set at once or in either order, and the link then returns when both are
+clear. The first pair after a restart
+starts a gap. The echo estimate then ignores older history, and the taps do
+not adapt for ``DELAY`` + 3 x ``LANES`` pairs while the history refills. The
+AHB port answers every access while dsp_clk or cnv_clk is stopped, but a tap
+read stays pending until dsp_clk returns.
+
+An hclk reset clears both requests and sends the default configuration, in
+which ``TX_ENABLE`` and ``LINK_ENABLE`` are 0. A clock stopped under its
+acknowledge may then be restarted at any time, but the link stays out of
+service until software enables it again.
+
+Programming
+-----------
+
+Bring the block up as follows.
 
 1. Release the three resets.
-2. Write ``FRAMING`` for the profile (for 17a: ``MODE`` 0, ``SYMBOL_LOG2``
-   13, ``EXTENSION`` 640 and the window) while ``TX_ENABLE`` is 0.
-3. Write ``ECHO`` with the bulk delay of the analog path, the step, and
+2. Poll ``STATUS`` until ``CONFIG_PENDING`` is 0 and ``TX_DRAINED`` is 1.
+3. Write ``FRAMING`` for the profile, unless the defaults fit (profile 17a,
+   2N = 8,192, L_CE = 640, no window). Check that ``ERROR`` reads 0.
+4. Write ``ECHO`` with the bulk delay of the analog path, the step, and
    ``ADAPT`` 1.
-4. Poll ``STATUS`` until ``CONFIG_PENDING`` is 0.
 5. Write ``CONTROL`` with ``TX_ENABLE`` and ``LINK_ENABLE`` set.
-6. Start the modulator. ``tx_ready`` rises once the configuration has
-   reached the dsp domain.
+6. Start the modulator. ``tx_ready`` rises once the configuration has reached
+   the dsp domain.
 
-Changing the framing
---------------------
+``STEP``, ``DELAY`` and ``ADAPT`` can be changed at any time. The framing can
+be changed only while the transmit path is disabled and drained.
 
 1. Stop the modulator at a symbol boundary, or let the block discard the
    partial symbol.
-2. Write ``CONTROL`` with ``TX_ENABLE`` 0.
-3. Poll ``STATUS`` until ``TX_DRAINED`` is 1 and ``CONFIG_PENDING`` is 0.
-   The block sends its buffered symbols and the last suffix first, so this
-   takes up to one symbol and its extension at the converter rate.
-4. Write ``FRAMING``, check that ``ERROR`` is clear, and enable the path
+2. Write ``CONTROL`` with ``TX_ENABLE`` 0 and ``LINK_ENABLE`` 1.
+3. Poll ``STATUS`` until ``TX_DRAINED`` is 1 and ``CONFIG_PENDING`` is 0. The
+   block first sends the symbols it holds and the last suffix, which takes up
+   to one symbol and its extension at the converter rate. With
+   ``LINK_ENABLE`` 0 or a clock stopped, the path drains only once the link
+   runs again.
+4. Write ``FRAMING``, check that ``ERROR`` reads 0, and set ``TX_ENABLE``
    again.
 
-A ``FRAMING`` write at any other time is ignored and sets ``FRAMING_BUSY``.
-``STEP``, ``DELAY`` and ``ADAPT`` can be changed at any time. They take effect
-at one pair, whose index you can read as ``APPLY_PAIR``.
+Scan test
+---------
 
-Stopping a clock
-----------------
+In the shift mode, drive every clock pin with the 25 MHz scan clock and set
+``scan_en`` and ``test_mode`` to 1. Each of the 16 chains stays in one clock
+domain. The falling-edge ADC flops stand at the head of chain 14, so drive
+``scan_in[14]`` from the falling edge. The reset synchronizers and the dsp
+release tree are on no chain. The chains below are those of the layout of
+commit 408c76c, 13,636 flops in all.
 
-1. Set ``DSP_STOP`` or ``CNV_STOP``.
-2. Wait for ``dsp_stop_ack`` or ``cnv_stop_ack``, which rises within 16
-   cycles of that domain's clock.
-3. Stop the clock.
-4. To restart, start the clock and clear the request. The acknowledge falls
-   and the link returns to service within 64 cycles.
+.. list-table::
+   :header-rows: 1
 
-The taps are kept across every stop, and no sample is lost or repeated. The
-first pair after the restart starts a gap, so the echo estimate ignores older
-history, and the taps do not adapt for D + 3 x LANES pairs while the history
-refills. The AHB port answers every access while dsp_clk or cnv_clk is
-stopped. A read of a tap then stays pending until dsp_clk returns.
+   * - Chains
+     - Clock pin
+     - Flops in each chain
+   * - 0 to 5
+     - ``dsp_clk``
+     - 936
+   * - 6 to 13
+     - ``dsp_clk``
+     - 935
+   * - 14
+     - ``cnv_clk``
+     - 329
+   * - 15
+     - ``hclk``
+     - 211
 
 Hand-off views
 --------------
 
-The views that you take back are the GDS, the LEF abstract, Liberty timing
-views, the final netlist, SPEF and the SDC of both modes. The README says
-which of them the flow builds so far. Timing of the SRAM macros rests on
-their typical-only models, so every figure that involves an SRAM path is an
-estimate.
+``make handoff`` builds every view from the final layout, and ``make
+handoff-views`` copies the abstract, the timing models and the constraints
+into ``handoff/``, where the repository keeps them. The GDS, the netlist and
+the parasitics are large, so they are built on demand and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+     - Committed
+   * - abstract
+     - ``handoff/kenora_ec.lef``
+     - all
+     - yes
+   * - timing model
+     - ``handoff/kenora_ec_ss_100C_1v60.lib``
+     - ss 1.60 V 100 C, maximum RC
+     - yes
+   * - timing model
+     - ``handoff/kenora_ec_tt_025C_1v80.lib``
+     - tt 1.80 V 25 C, nominal RC
+     - yes
+   * - timing model
+     - ``handoff/kenora_ec_ff_n40C_1v95.lib``
+     - ff 1.95 V -40 C, minimum RC
+     - yes
+   * - constraints
+     - ``handoff/kenora_ec_func.sdc``
+     - func
+     - yes
+   * - constraints
+     - ``handoff/kenora_ec_shift.sdc``
+     - shift
+     - yes
+   * - merged GDS
+     - ``kenora_ec.gds``
+     - all
+     - no
+   * - netlist without fill cells
+     - ``kenora_ec.v``
+     - all
+     - no
+   * - parasitics
+     - ``kenora_ec_ss_100C_1v60.spef``
+     - ss, maximum RC rules
+     - no
+   * - parasitics
+     - ``kenora_ec_tt_025C_1v80.spef``
+     - tt, nominal RC rules
+     - no
+   * - parasitics
+     - ``kenora_ec_ff_n40C_1v95.spef``
+     - ff, minimum RC rules
+     - no
+
+Use the ss model for setup and the ss and ff models for hold. Each model is
+timed with the functional constraints, without the port drivers and with the
+test inputs free, on the parasitics of its corner's RC rules. The constraints
+are stand-alone and are read with the netlist, since they name register clock
+pins inside it. They apply at every corner.
+
+The SRAMs have a typical timing view only, which every model uses at every
+corner. So in each model the clock tree, pulse width and minimum period
+figures of dsp_clk, which reaches the SRAMs, are estimates, and so are the
+arcs of any port whose path starts or ends at an SRAM. The head of each
+model names them.
+
+The GDS of the layout of commit 408c76c is not DRC clean. The whole sign-off
+run of that layout found 12 npc.2 markers, which stand as an open item of
+the project. The README lists every open item.
