@@ -5,7 +5,8 @@ Kenora-EC is one flat level, ``kenora_ec``. It has three asynchronous clock
 domains (dsp_clk, cnv_clk and hclk), each with its own active-low
 asynchronous reset. This document gives what you see at the ports and in the
 registers. The algorithms and their number formats are in the specification,
-whose section names are used below.
+whose section names are used below. Pin placement, port budgets, drivers and
+loads are in the integration notes.
 
 Ports
 -----
@@ -22,249 +23,177 @@ output is driven from a register of the named clock, except
      - Dir
      - Width
      - Clock
-     - Edge
      - Function
    * - ``dsp_clk``
      - in
      - 1
      -
-     - south centre
      - main clock, 105.984 MHz
    * - ``dsp_rst_n``
      - in
      - 1
      -
-     - south centre
      - dsp domain reset, active low, asynchronous assertion
    * - ``cnv_clk``
      - in
      - 1
      -
-     - south, beside keep-out
      - converter clock, 35.328 MHz
    * - ``cnv_rst_n``
      - in
      - 1
      -
-     - south, beside keep-out
      - converter domain reset
    * - ``hclk``
      - in
      - 1
      -
-     - north
      - fabric clock, 75 MHz
    * - ``hrst_n``
      - in
      - 1
      -
-     - north
      - register port reset
    * - ``tx_valid``
      - in
      - 1
      - dsp_clk
-     - west
      - transmit sample valid
    * - ``tx_ready``
      - out
      - 1
      - dsp_clk
-     - west
      - transmit sample accepted when high together with ``tx_valid``
    * - ``tx_last``
      - in
      - 1
      - dsp_clk
-     - west
      - last sample of a symbol
    * - ``tx_data``
      - in
      - 16
      - dsp_clk
-     - west
      - time-domain sample, two's complement
    * - ``rx_valid``
      - out
      - 1
      - dsp_clk
-     - east
      - one-cycle pulse for each cancelled sample
    * - ``rx_data``
      - out
      - 16
      - dsp_clk
-     - east
      - residual e(m), two's complement
    * - ``ahb_sel``
      - in
      - 1
      - hclk
-     - north
      - HSEL
    * - ``ahb_addr``
      - in
      - 12
      - hclk
-     - north
      - HADDR[11:0]
    * - ``ahb_trans``
      - in
      - 2
      - hclk
-     - north
-     - HTRANS
+     - HTRANS, of which only bit 1 is read
    * - ``ahb_write``
      - in
      - 1
      - hclk
-     - north
      - HWRITE
    * - ``ahb_size``
      - in
      - 3
      - hclk
-     - north
      - HSIZE
    * - ``ahb_wdata``
      - in
      - 32
      - hclk
-     - north
      - HWDATA
    * - ``ahb_ready``
      - in
      - 1
      - hclk
-     - north
      - HREADY from the bus
    * - ``ahb_readyout``
      - out
      - 1
      - hclk
-     - north
      - HREADYOUT
    * - ``ahb_resp``
      - out
      - 1
      - hclk
-     - north
      - HRESP (0 OKAY, 1 ERROR)
    * - ``ahb_rdata``
      - out
      - 32
      - hclk
-     - north
      - HRDATA
    * - ``adc_data``
      - in
      - 14
      - cnv_clk, falling
-     - south, beside keep-out
      - ADC sample, two's complement
    * - ``dac_data``
      - out
      - 16
      - cnv_clk
-     - south, beside keep-out
      - DAC sample, zero when ``dac_valid`` is low
    * - ``dac_valid``
      - out
      - 1
      - cnv_clk
-     - south, beside keep-out
      - high in every converter cycle in service
    * - ``dsp_stop_ack``
      - out
      - 1
      - dsp_clk
-     - north
      - dsp_clk may be stopped while high
    * - ``cnv_stop_ack``
      - out
      - 1
      - cnv_clk
-     - south, beside keep-out
      - cnv_clk may be stopped while high
    * - ``scan_en``
      - in
      - 1
      - shift
-     - north
      - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      - shift
-     - north
      - holds the synchronized resets inactive, 0 in functional mode
    * - ``scan_in``
      - in
      - 16
      - shift
-     - north
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
      - shift
-     - north
      - scan chain outputs
 
 No other port uses the prefixes ``tx_``, ``rx_``, ``ahb_``, ``adc_`` or
 ``dac_``.
 
-Port timing and electrical environment
---------------------------------------
-
-Budgets count from the mean clock arrival at the registers, except the
-converter ports, which count from the ``cnv_clk`` pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Input delay (min, max)
-     - Output delay (min, max)
-   * - ``tx_*``
-     - 0.0, 4.2 ns
-     -
-   * - ``rx_*``
-     -
-     - 0.0, 3.8 ns
-   * - ``ahb_*``
-     - 0.0, 6.7 ns
-     - 0.0, 6.7 ns
-   * - ``adc_data``
-     - 2.0, 11.3 ns after the cnv_clk rising edge at the pin
-     -
-   * - ``dac_*``
-     -
-     - 0.0, 12.7 ns before the next cnv_clk rising edge at the pin
-   * - ``dsp_stop_ack``
-     -
-     - 0.0, 4.7 ns (half a dsp_clk period)
-   * - ``cnv_stop_ack``
-     -
-     - 0.0, 14.1 ns (half a cnv_clk period)
-   * - ``scan_in``, ``scan_en``
-     - 0.0, 20.0 ns of the 40 ns shift clock
-     -
-   * - ``scan_out``
-     -
-     - 0.0, 20.0 ns of the 40 ns shift clock
-
-Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives
-10 fF. The resets are asynchronous to every clock and are timed only from
-their synchronizers on. ``test_mode`` is static in each mode.
+The resets are asynchronous to every clock. ``scan_en`` and ``test_mode``
+are static in each mode, and both are 0 in operation.
 
 Transmit stream
 ---------------
 
 A sample is transferred on a rising edge of dsp_clk where ``tx_valid`` and
 ``tx_ready`` are both high. ``tx_ready`` is low during the dsp reset, until the
-configuration has been reloaded after it, while ``TX_ENABLE`` is 0, and in
-cycles where the writer stalls. The modulator may hold ``tx_valid`` high or
+configuration has been reloaded after it, while ``TX_ENABLE`` is 0, while a
+run still drains or new framing waits to be loaded, and in cycles where the
+writer stalls. The modulator may hold ``tx_valid`` high or
 low at will, and must keep ``tx_data`` and ``tx_last`` stable while
 ``tx_valid`` is high and ``tx_ready`` is low.
 
@@ -306,8 +235,9 @@ Stop requests
    * - Request cleared, clock running
      - The acknowledge falls. The link returns to service within 64 cycles of
        that domain's clock after the later of the clear and the clock's
-       return, provided the other domain is neither stopped nor requested to
-       stop, and the transmit FIFO has samples.
+       return, provided ``LINK_ENABLE`` is 1, the other domain is neither
+       stopped nor requested to stop, and the transmit FIFO meets the start
+       rule of the specification.
    * - Both requests set in one write, or one after the other in either order
      - Each acknowledge rises within 16 cycles of its own clock. The link
        stays out of service until both requests are clear and both
@@ -326,8 +256,8 @@ synchronizer in its own domain. Each reset must be held low for at least the
 minimum length below, with the clock of its own domain running. During
 power-up all three are asserted together with every clock running, so that
 the converter FIFO pointers are cleared. A reset of one domain while another
-domain's clock is stopped is allowed, and that domain sees it when its clock
-returns.
+domain's clock is stopped is allowed, and its outcome is given under Requests
+that meet.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +268,8 @@ returns.
    * - ``dsp_rst_n``
      - 8 cnv_clk periods (227 ns)
      - Clears the taps, the CE buffer state, the interpolator, the pipeline,
-       the pair count and the discard count. ``tx_ready``, ``rx_valid`` and
+       ``PAIR_COUNT``, ``APPLY_PAIR``, ``DISCARD_COUNT`` and
+       ``SYMBOL_COUNT``. ``tx_ready``, ``rx_valid`` and
        ``dsp_stop_ack`` are low. The link leaves service. On release the dsp
        side discards the pairs still in the receive FIFO and the samples not
        yet sent from the transmit FIFO, and the register port sends the whole
@@ -348,8 +279,10 @@ returns.
      - ``dac_valid``, ``dac_data`` and ``cnv_stop_ack`` are low and the link
        is out of service. No FIFO pointer moves. Pairs already in the receive
        FIFO are processed, and samples in the transmit FIFO are sent after
-       the link returns to service. Taps, CE state and configuration are
-       kept.
+       the link returns to service. A converter cycle in service that the
+       reset cuts short is not counted, so its DAC sample is sent again
+       after the reset and its ADC sample is dropped. Taps, CE state and
+       configuration are kept.
    * - ``hrst_n``
      - 8 hclk periods (107 ns)
      - Returns every register to its default, releases both stop requests,
@@ -358,13 +291,21 @@ returns.
        with the values it carried. One that the dsp side has not seen,
        because dsp_clk is stopped, is never applied. The register port then
        waits for the dsp side's acknowledge to fall, shows
-       ``CONFIG_PENDING``, and sends the defaults by a normal update.
+       ``CONFIG_PENDING``, and sends the defaults by a normal update. In the
+       same way ``READ_PENDING`` reads 1 until the dsp side has dropped the
+       acknowledge of an aborted read, and a ``READ_SELECT`` write meanwhile
+       sets ``READ_BUSY``.
 
 A reset of one domain never changes a register of a running domain, except
 through the documented effects above. The converter FIFO pointers are
 cleared only while both the dsp and the cnv domain are in reset. No port
 accepts a transfer while the logic behind it is in reset: ``tx_ready`` and
 ``ahb_readyout`` are low and ``dac_valid`` is low.
+
+``dac_valid`` falls as soon as ``cnv_rst_n`` does. The converter must ignore
+the DAC interface from the assertion of ``cnv_rst_n``, because a reset near
+the end of a cycle can reach the pin after the converter has taken the
+sample, which is then sent twice.
 
 An AHB transfer whose address phase falls in the first hclk cycle after
 ``hrst_n`` rises is captured, held with ``ahb_readyout`` low until the
@@ -446,12 +387,15 @@ may skip intermediate values.
 
 In the dsp domain an update is applied as follows.
 
-* ``TX_ENABLE`` and ``LINK_ENABLE`` take effect at once.
+* ``TX_ENABLE`` and ``LINK_ENABLE`` take effect at once, except that a new
+  run starts only once the CE unit and the interpolator have finished the
+  previous one.
 * ``STEP``, ``DELAY`` and ``ADAPT`` take effect together at the next pair
   that the echo core pops, pair P. Every error from e(P) on uses the new step,
   and a new ``DELAY`` makes P a gap. The index P is latched and can be read as
   ``APPLY_PAIR``. An update whose echo fields equal the ones in use changes
-  nothing and does not move ``APPLY_PAIR``.
+  nothing and does not move ``APPLY_PAIR``. If a second update arrives before
+  the echo core has taken a pair, the fields of the first are never used.
 * The framing fields are loaded only while the transmit path is disabled and
   drained. Until then they are held in the dsp domain, and the transmit path
   stays disabled whatever ``TX_ENABLE`` says.
@@ -475,7 +419,10 @@ A write to ``READ_SELECT`` starts a read, sets ``READ_PENDING``, and returns
 the word into ``READ_DATA`` when the dsp side answers. A write while a read
 is pending is ignored and sets ``READ_BUSY``. While dsp_clk is stopped or the
 dsp domain is in reset, the read stays pending and completes after the
-domain runs again. An hclk reset aborts it.
+domain runs again. A read that a dsp reset meets before the dsp side has
+answered is answered after the release, from the state after the reset. One
+whose answer is already crossing is given under Requests that meet. An hclk
+reset aborts the read.
 
 .. list-table::
    :header-rows: 1
@@ -497,10 +444,75 @@ domain runs again. An hclk reset aborts it.
      - 0
 
 The taps are read while the echo core runs. A tap value is one that the tap
-held between two updates.
+held between two updates. Each read takes one word, so taps read one after
+another are not a snapshot of one pair.
 
 Requests that meet
 ------------------
+
+The tables below give the outcome wherever two requests can meet on one
+register, memory word, FIFO entry or handshake, or say that they never meet.
+Where the outcome depends on the phase of two asynchronous clocks, both
+outcomes are given.
+
+Register port and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An AHB write and a dsp-side change of one register
+     - They never meet. Every RW register is written by the AHB port alone.
+       The dsp side changes only its own copies of the fields and the values
+       behind ``STATUS`` and ``READ_DATA``.
+   * - A write and a read of one register in back-to-back transfers
+     - The read returns the written value.
+   * - A read of ``READ_DATA`` in the cycle in which the dsp side's answer
+       arrives
+     - The read returns the new word.
+   * - A read of ``STATUS`` while the source of a bit changes in another
+       domain
+     - The bit reads the old or the new value. Bits 2 to 6 are two or three
+       hclk cycles late.
+   * - A failing write and a write that clears its ``ERROR`` bit
+     - They never meet in one cycle, because a bit is set only by the
+       failing write itself. The later of the two wins.
+   * - A ``CONTROL``, ``FRAMING`` or ``ECHO`` write while an update is
+       pending
+     - The register takes the value at once. The next update carries it and
+       starts when the pending one has completed. A value overwritten before
+       that is never sent. A ``FRAMING`` write is refused instead, with
+       ``FRAMING_BUSY``.
+   * - A ``FRAMING`` write while the transmit path runs or drains
+     - Ignored, with ``FRAMING_BUSY`` set. The output is unchanged.
+   * - A ``READ_SELECT`` write while a read is pending
+     - Ignored, with ``READ_BUSY`` set. ``READ_SELECT`` keeps the index of
+       the pending read.
+   * - ``STEP``, ``DELAY`` and ``ADAPT`` changed under traffic
+     - The three take effect together at one pair, as given under
+       Configuration updates, so no pair uses a mix of old and new fields.
+   * - An update that reaches the dsp side in the cycle in which the echo
+       core takes a pair
+     - The fields apply from the next pair taken, which ``APPLY_PAIR``
+       names.
+   * - Two updates that reach the dsp side with no pair taken between them
+     - The echo fields of the first are never used.
+   * - An update that restores the echo fields in use while a change is
+       still waiting for a pair
+     - The waiting change is dropped, and ``APPLY_PAIR`` keeps its value.
+   * - A ``TX_ENABLE`` set while the previous run still drains
+     - The new run starts once the CE unit and the interpolator have finished
+       the old one. Framing that waited is loaded first, once the transmit
+       FIFO is empty too.
+   * - A read of a tap, ``PAIR_COUNT`` or ``APPLY_PAIR`` while the echo core
+       runs
+     - The word is taken at one dsp_clk edge. A tap read at the edge of an
+       update returns the value before the update.
+
+Transmit path and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -508,29 +520,83 @@ Requests that meet
    * - Case
      - Outcome
    * - Suffix-copy write and writer write on one SRAM port 0
-     - The copy is written first. The writer's sample is written in a later
-       cycle, and ``tx_ready`` may be low meanwhile. No sample is lost or
-       reordered.
-   * - ``FRAMING`` write while the transmit path runs
-     - Ignored, ``FRAMING_BUSY`` set. The output is unchanged.
-   * - Read of a tap while dsp_clk is stopped
-     - Stays pending and completes after dsp_clk returns. The AHB port keeps
-       answering.
-   * - Both stop requests together, or in either order
-     - See Stop requests. Each acknowledge follows its own clock.
-   * - A reset during a stop
-     - A dsp or cnv reset clears its own acknowledge. If the request is still
-       set after release, the acknowledge rises again within 16 cycles. An
-       hclk reset clears both requests.
-   * - hclk reset during a configuration update or a read
+     - The copy is written first. The writer's sample waits in its
+       two-entry queue, and ``tx_ready`` falls while the queue is full. No
+       sample is lost or reordered.
+   * - A read and a write of one CE SRAM word in one cycle
+     - They never meet. The writer may write a word only after the reader
+       has issued its last read of that word, and the write reaches the
+       macro three cycles after that read at the earliest. The copy writes
+       the suffix area of the symbol being read, which is read only after
+       the copy has finished.
+   * - A read and a write of one history SRAM word in one cycle
+     - They never meet. The read of a slot trails the write of the same slot
+       by ``DELAY`` - 4 samples, from 4 to 996 of the 1,024 that the history
+       holds, so the two address different words.
+
+Converter link
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write of one entry of either converter FIFO
+     - They never meet. An entry is read only after the synchronized write
+       pointer shows it written, and written only after the synchronized
+       read pointer shows it read. A full transmit FIFO holds the producer
+       with its ready low. A receive FIFO that would overflow takes the link
+       out of service, which starts a gap, so no pair is lost.
+   * - ``LINK_ENABLE`` cleared under traffic
+     - The link leaves service two or three converter cycles after the
+       update reaches the dsp side, which starts a gap. The transmit FIFO keeps its samples, and the pairs
+       already queued are processed.
+
+Stops and resets
+~~~~~~~~~~~~~~~~
+
+The table under Stop requests gives the stops alone and both stops
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``DSP_STOP`` set while cnv_clk is stopped under its acknowledge, or
+       while the cnv domain is in reset
+     - ``dsp_stop_ack`` rises, because the link counts as stopped.
+   * - A dsp or cnv reset during a stop of its own domain
+     - The acknowledge falls at once, also while the clock is stopped. Hold
+       the reset for its minimum length after the clock returns. If the
+       request is still set after the release, the acknowledge rises again
+       within 16 cycles.
+   * - A dsp reset while cnv_clk is stopped
+     - The dsp side discards the queued pairs and the unsent transmit
+       samples by taking over the cnv pointers, which stand still. The cnv
+       side sees nothing of the reset. Once cnv_clk runs and its request is
+       clear, the link resumes with a gap.
+   * - A cnv reset while dsp_clk is stopped
+     - No pointer moves. The queued pairs are processed after dsp_clk
+       returns, and the transmit samples are sent after the link returns to
+       service.
+   * - An hclk reset during a stop
+     - Both requests fall, and each acknowledge falls once its clock runs.
+       The defaults leave ``TX_ENABLE`` and ``LINK_ENABLE`` at 0, so the
+       link stays out of service until they are written again.
+   * - An hclk reset during a configuration update or a read
      - An update that the dsp side has seen completes there with the values
        it carried, and one that it has not seen is dropped. The holding
        registers never change while the dsp side may be taking them. A
        pending read is aborted and its answer is dropped. The defaults are
        then sent by a normal update.
-   * - Configuration write while the previous update is pending
-     - The register takes the value at once. It is sent by the next update,
-       which starts when the pending one has completed.
-   * - Step or delay change and a pair pop in one cycle
-     - The change applies from the next pair popped after the update reaches
-       the echo core. ``APPLY_PAIR`` names that pair.
+   * - A dsp reset during a configuration update
+     - If the request is still up at the release, the dsp side takes the
+       update again. The register port then sends the whole configuration
+       once more.
+   * - A dsp reset while the answer to a read crosses to hclk
+     - The reset clears the answer word. ``READ_DATA`` then holds the word
+       read before the reset, a word read after it, or 0. A reset that falls
+       in the capture window can leave a mix of the word and 0. Read again
+       after a dsp reset.
