@@ -148,3 +148,17 @@ reason = "transmit FIFO words, read into dac_data_q only at entries that the syn
 scheme = "qualified"
 from = ["u_cnv_link.rx_memory"]
 reason = "receive FIFO words, read into the head registers only at entries that the synchronized write pointer (g_to_dsp u_rx_wr_sync) shows as written"
+
+# Hand-off views: make handoff builds them from the final layout, and make handoff-views copies
+# the abstract, the constraints and the timing models into handoff/
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "$flow/handoff/*.lib"
