@@ -114,7 +114,8 @@ Models against the block
 
 ``make handoff-compare`` times a handful of ports on the layout with each
 corner's SPEF and the constraints of the models, and reads the same arcs from
-each model at zero input slew and the constraints' output load of 10 fF. The
+each model at zero input slew and at the constraints' output load of 10 fF,
+added to the pin's own capacitance, which the model's load index counts. The
 block figure of a setup or hold arc is the latest or earliest port arrival
 that still meets the check, counted from the clock edge at the pin. Of a
 clock-to-output arc, it is the arrival at the output. The rising-data rows:
