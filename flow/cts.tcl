@@ -105,6 +105,11 @@ set run [expr {abs($tap_x - $pin_x)}]
 set length [expr {$rise + $run}]
 set segments [expr {max(1, int(ceil($length / ($::env(CTS_TRUNK_SPACING) * $dbu))))}]
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+
+# Keep the trunk's polarity with an even number of inverters
+if {[string match *inv* $::env(CTS_TRUNK_BUFFER)] && $segments % 2} {
+    incr segments
+}
 set input $root_net
 set trunk {}
 set spacing [expr {$::env(CTS_TRUNK_SPACING) * $dbu}]
@@ -122,7 +127,7 @@ for {set index 1} {$index <= $segments} {incr index} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     set input [odb::dbNet_create $block "dsp_clk_trunk_net_$index"]
-    [$buffer findITerm X] connect $input
+    [$buffer findITerm [expr {[$trunk_master findMTerm Y] ne "NULL" ? "Y" : "X"}]] connect $input
     $input setSigType CLOCK
     lappend trunk $buffer
     puts [format "Clock tree: trunk repeater %d at (%.1f, %.1f) um, %.0f um along" $index \
