@@ -72,6 +72,12 @@ for number, (kind, color) in enumerate(kinds.items()):
     node.dither_pattern = 5 if kind == "keep-out" else 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
+
+# Show a window in microns where one is given, else the whole die
 size = int(os.environ["IMAGE_SIZE"])
+if os.environ.get("IMAGE_WINDOW"):
+    x1, y1, x2, y2 = (float(value) * units for value in os.environ["IMAGE_WINDOW"].split())
+    view.zoom_box(db.DBox(x1 / units, y1 / units, x2 / units, y2 / units))
+else:
+    view.zoom_fit()
 view.save_image(os.environ["IMAGE_FILE"], size, int(size * (y2 - y1) / (x2 - x1)) + 10)
