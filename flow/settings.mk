@@ -111,7 +111,9 @@ CTS_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CTS_
     HOLD_SLACK_MARGIN DONT_USE_CELLS
 
 # Global routing
-export GRT_LAYER_ADJUSTMENTS = met1 0.4 met2 0.3 met3 0.1 met4 0.1
+# met2 is held back by 0.2, not 0.3: the wires between the southern and eastern lanes run along
+# the array's east edge to the pass, where met2 overflowed by 43 tracks at 0.3
+export GRT_LAYER_ADJUSTMENTS = met1 0.4 met2 0.2 met3 0.1 met4 0.1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 GRT_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS \
