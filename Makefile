@@ -209,6 +209,15 @@ clock-latency:
 	LATENCY_LAYOUT=$(LATENCY_LAYOUT) LATENCY_PARASITICS=$(LATENCY_PARASITICS) LATENCY_COUNT=$(LATENCY_COUNT) \
 	    LATENCY_REPORT=$(LATENCY_REPORT) $(PNR) -log $(LOG_DIR)/clock_latency.log scripts/clock_latency.tcl | grep '^clock-latency:'
 
+# Five worst setup paths of each clock at the slow corner and hold paths at the fast one
+PATHS_LAYOUT ?= $(RESULTS_DIR)/6_final.odb
+
+worst-paths:
+	@for corner in ss ff; do \
+	    PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_CORNER=$$corner PATHS_REPORT=$(REPORTS_DIR)/6_worst_paths_$$corner.txt \
+	        $(PNR) -log $(LOG_DIR)/worst_paths_$$corner.log scripts/worst_paths.tcl | grep '^worst-paths:' || exit 1; \
+	done
+
 # Constraints and taps before routing
 signoff-early: $(RESULTS_DIR)/3_3_place_dp.odb
 	$(SIGNOFF) run signoff/kenora_ec.toml --early $(RESULTS_DIR)/3_3_place_dp.def --out build/signoff_early
