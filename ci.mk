@@ -39,12 +39,14 @@ ci-early: signoff-early
 # Floorplan and scan targets, and the check seen failing on a bad layout
 ci-floorplan: check-floorplan check-floorplan-bad
 
-# Reset and scan-shift simulations on the RTL and the final netlist, each also seen failing on a bad case
+# Reset and scan-shift simulations on the RTL and the final netlist, clock skew and insertion,
+# and the abstract's pins and supplies, each also seen failing on a bad case
 ci-checks: ci-layout
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_LAYOUT)
-	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad
+	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad check-abstract-bad
 
 # Last netlist of the flow proved equal to the RTL, and the proof seen failing on a changed netlist
 ci-equiv: ci-layout
@@ -52,13 +54,16 @@ ci-equiv: ci-layout
 	$(MAKE) --no-print-directory equiv-bad
 
 # Unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router
-# violations and slack on the routed layout; misses that signoff/pending lists leave it open
+# violations and slack on the routed layout, and the committed hand-off views equal to the
+# built ones; misses that signoff/pending lists leave it open
 ci-signoff: ci-layout
-	$(SIGNOFF) run signoff/kenora_ec.toml --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack --out build/signoff_layout
+	$(MAKE) --no-print-directory handoff
+	$(SIGNOFF) run signoff/kenora_ec.toml --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,rebuilt \
+	    --out build/signoff_layout
 
 # Whole sign-off from a clean checkout: the layout, the command, and the project's own checks.
 # Every part runs even after a failure, and the target fails if any part failed.
-SIGNOFF_PARTS = signoff-command check-clocks check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
+SIGNOFF_PARTS = handoff signoff-command check-clocks check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
 
 .PHONY: $(SIGNOFF_PARTS)
 
