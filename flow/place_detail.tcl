@@ -10,10 +10,12 @@ source flow/sram_loads.tcl
 hold_sram_loads
 buffer_ports -inputs -outputs
 
-# Keep conb_1 a site apart from its neighbours, since beside some cells it breaks npc.2
+# Keep conb_1 and and2_0 a site apart from their neighbours. Their npc stops 0.255 and 0.16 um
+# short of a side edge over part of the height, and a neighbour whose npc reaches the shared
+# edge there leaves a notch under the 0.27 um of npc.2.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # Legalize before repair, since the SRAM strips push other cells out and stretch their wires
 detailed_placement
