@@ -51,3 +51,20 @@ scan-shift-bad:
 	    fi; \
 	done; \
 	echo "PASS: check_scan_shift.py rejected $(words $(SCAN_BAD_CASES)) broken netlists"
+
+# Abutting cells that break npc spacing in the final layout
+ABUTMENT_CHECK = $(PYTHON_EXE) scripts/npc_abutments.py --lef $(SC_LEF) --gds $(CELL_GDS)
+
+.PHONY: check-abutments check-abutments-bad
+
+check-abutments: $(RESULTS_DIR)/6_final.odb
+	$(ABUTMENT_CHECK) --def $(RESULTS_DIR)/6_final.def
+
+# Show the check failing on an and2_0 abutting an o21ai_0
+check-abutments-bad:
+	@status=0; $(ABUTMENT_CHECK) --def tests/cases/npc_abutment_bad.def > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "PASS: npc_abutments.py rejected the abutting and2_0 and o21ai_0"; \
+	else \
+	    echo "FAIL: npc_abutments.py gave exit $$status on the bad case"; exit 1; \
+	fi

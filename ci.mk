@@ -40,13 +40,14 @@ ci-early: signoff-early
 ci-floorplan: check-floorplan check-floorplan-bad
 
 # Reset and scan-shift simulations on the RTL and the final netlist, clock skew and insertion,
-# and the abstract's pins and supplies, each also seen failing on a bad case
+# abutting cells against npc spacing, and the abstract's pins and supplies, each also seen
+# failing on a bad case
 ci-checks: ci-layout
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_LAYOUT)
-	$(MAKE) --no-print-directory check-clocks
-	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad check-abstract-bad
+	$(MAKE) --no-print-directory check-clocks check-abutments
+	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad check-abstract-bad check-abutments-bad
 
 # Last netlist of the flow proved equal to the RTL, and the proof seen failing on a changed netlist
 ci-equiv: ci-layout
@@ -63,7 +64,7 @@ ci-signoff: ci-layout
 
 # Whole sign-off from a clean checkout: the layout, the command, and the project's own checks.
 # Every part runs even after a failure, and the target fails if any part failed.
-SIGNOFF_PARTS = handoff signoff-command check-clocks check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
+SIGNOFF_PARTS = handoff signoff-command check-clocks check-abutments check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
 
 .PHONY: $(SIGNOFF_PARTS)
 
