@@ -13,3 +13,13 @@ flow_try6_history_edge,2026-12-25,21fd276+,route,,,,,57,0,,history SRAM flush wi
 flow_46_leaves,2026-12-25,21fd276+,final,103570,0.445,0.000,0.104,686,0,1043218,leaf buffers behind the clock gates: dsp_clk insertion 4.176 ns at ss on the final layout (limit 4.0) and skew 0.482 ns; overflow 686 then 661 after repair (free tracks left); sign-off slack electrical parasitics routing antenna placement macros and grid pass (setup 0.539 hold 0.093); hand-off views written
 flow_46_east_edge,2026-12-25,21fd276+,final,103354,0.091,0.000,0.092,57,0,1027877,leaf buffers behind the clock gates and the history SRAM at the east core edge: dsp_clk insertion 4.180 ns at ss on the final layout (limit 4.0) and skew 0.470 ns; overflow 57 then 44 after repair (free tracks left); sign-off slack electrical parasitics routing antenna placement macros and grid pass (setup 0.216 hold 0.082); hand-off views written
 final_408c76c,2026-12-25,408c76c,signoff,103354,0.216,0.000,0.082,57,12,1027877,whole sign-off in both modes at every corner: every check passes but drc (12 npc.2) and record (written afterwards); dsp_clk insertion 4.180 ns at ss
+clock_try1_lift,2026-12-25,46248bd+,cts,,,,,,,,trunk ended before the tap so that the tree's root served as its last repeater and gates with leaf buffers hung higher up the tree: dsp_clk 2.292 to 5.281 ns at ss after the tree (placement wires; no derates) against 4.006 to 4.257; dropped
+clock_try2_own_tree,2026-12-25,46248bd+,cts,,,,,,,,own top-down tree of 1792 buffers (halving each group within a 1 mm wire budget) in place of the tree builder's: 3.517 to 7.605 ns; dropped
+clock_try3_inverters,2026-12-25,46248bd+,cts,,,,,,,,inverters added to the tree builder's list then as trunk repeaters then as root then alone: 3.859 to 4.098; 3.748 to 3.991; 3.424 to 3.622; 3.174 to 3.407 ns; kept
+flow_c5,2026-12-25,4f63554,final,103142,0.084,0.000,0.072,56,,1027012,inverter trunk and trees on the reference floorplan: dsp_clk insertion 3.151 ns at ss and skew 0.364 (project's clock check passes); overflow 56 then 52 after repair (free tracks left); router clean
+grt_c6,2026-12-25,4f63554+,global route,,,,,19,,,met2 held back by 0.25 in place of 0.3: overflow 56 to 19 (11 after repair); step
+flow_c8,2026-12-25,0759e2f,final,103194,0.127,0.000,0.084,4,,1026857,met2 held back by 0.2: overflow 56 to 4 (8 after repair; free tracks left); router clean; kept
+grt_c9,2026-12-25,0759e2f+,global route,,,,,9,,,as flow_c8 with cells beside every SRAM side pin held to 50% density in global placement: overflow 9 (8 after repair) moved to the pass's mouth; dropped
+grt_c10,2026-12-25,0759e2f+,global route,,,,,4,,,as flow_c8 with 200 rerouting rounds in place of 50: overflow unchanged at 4; dropped
+grt_c11,2026-12-25,0759e2f+,global route,,,,,15,,,as flow_c8 with the history SRAM 30 um nearer the keep-out: overflow 15 (21 after repair); dropped
+flow_drc,2026-12-25,ea60be0+,final,104250,0.126,0.000,0.098,43,0,1037183,and2_0 padded one site each side at every legalization like conb_1: npc.2 12 to 0 (sign-off drc; only the pending row fails); overflow 43 then 48 after repair (free tracks left); router clean; slack electrical parasitics routing antenna placement macros grid lvs pass (setup 0.201 hold 0.083)
