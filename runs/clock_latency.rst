@@ -145,7 +145,47 @@ reference floorplan), the latest register::
      - +0.091 ns
      - +0.084 ns
 
+Closing layout
+--------------
+
+The closing layout (commit fc3744b, with and2_0 padded at every
+legalization) places the cells a little differently, and the tree builder
+then made the dsp_clk tree 14 levels deep, with three clkinv_8 stages within
+10 um of each other on the latest branch. The latest register arrives at
+3.773 ns, 0.227 ns inside the limit::
+
+    u_ec_core.g_lane[4].u_lane.g_tap[0].tap_value[14]/CLK  arrival 3.773 ns
+      dsp_clk_trunk_1, _2                    clkinv_16                       0.418            0.705
+      12 tree stages (clkinv_8 and clkinv_16)                                1.992            2.749
+      ...g_tap[0].u_gate.u_cell              sdlclkp_4  2367 822     0.584   0.002     136   3.335
+      ...g_tap[0].u_gate.u_cell_leaf_1       clkbuf_16  2445 885     0.430   0.007     208   3.773
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, slow corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Limits (ns)
+   * - dsp_clk
+     - 3.773
+     - 0.365
+     - 4.0 and 0.6
+   * - cnv_clk
+     - 1.507
+     - 0.099
+     - 4.5 and 0.7
+   * - hclk
+     - 1.547
+     - 0.038
+     - 5.0 and 0.7
+
+The same tree gives 3.151 ns on the floorplan of ``flow_c5``, so the tree
+builder's balancing moves the insertion by 0.6 ns between placements that
+differ only in a few padded cells. The flow repeats exactly with the same
+files and thread count, which is how CI and the sign-off run build it.
+
 The SRAM clock pins rest on the typical SRAM view, so their arrivals are
-estimates. The final layout's figures are in the closing record. Not tried:
+estimates. Not tried:
 a wider or double-spaced rule on the trunk, and branches laid from the pin to
 each region, since the inverter tree met the limit with 0.85 ns to spare.
