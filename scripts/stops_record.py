@@ -274,6 +274,13 @@ opening = textwrap.fill(
     f"SRAM model of ``tb/models/``) at a dsp_clk period of {period} ns, from the sources of {sources}. "
     f"LANES is {lanes}, so there are {3 * lanes} taps. The run ended with ``BENCH PASS``.", 78)
 
+limits = textwrap.fill(
+    f"The run is on the {args.netlist} alone. Sign-off's gate simulation runs the same bench on the synthesized "
+    "and the final netlists, but this record is not built from it. The events follow the simulator's random "
+    "numbers, so a run of the same seed in another simulator, such as sign-off's bench check, makes other "
+    "events. The SRAM model is functional and has no timing. The tap reads show that every tap holds a value "
+    "of the model's tap within a window of a few pairs, not the value at one pair.", 78)
+
 record = f"""Stop-and-restart record
 =======================
 
@@ -325,11 +332,7 @@ Events
 What this run does not cover
 ----------------------------
 
-The run is on the {args.netlist} alone. Sign-off's gate simulation runs the same
-bench, with seeds 3 and 4, on the synthesized and the final netlists, but this
-record is not built from it. The SRAM model is functional and has no timing.
-The tap reads show that every tap holds a value of the model's tap within a
-window of a few pairs, not the value at one pair.
+{limits}
 """
 
 out_path = Path(args.out)
