@@ -6,7 +6,7 @@ CELL_MODEL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-.PHONY: stops stops-bad
+.PHONY: stops stops-bad mutant-interp mutant-interp-bad
 
 # Stop-and-restart record
 # The stops run on the RTL writes one STOP_EVENT line for each event, and the record is written
@@ -42,4 +42,37 @@ stops-bad:
 	    echo "PASS: stops_record.py rejected the bad run output on all 7 counts"; \
 	else \
 	    echo "FAIL: stops_record.py gave exit $$status and reported $$found of 7 faults"; exit 1; \
+	fi
+
+# Interpolator mutant proof
+# Sign-off's mutant 110 (u_tx_interp.operand_valid stuck at 1) survives the bench. The proof
+# compares it with the original interpolator in a miter and must pass in both of its tasks.
+MUTANT_DIR = build/bench_mutant_interp
+MUTANT_PROOF = python3 tests/mutant_interp/make_mutant.py rtl/tx_interp.sv $(MUTANT_DIR)/tx_interp_mutant.sv
+
+mutant-interp:
+	@mkdir -p $(MUTANT_DIR); rm -rf $(MUTANT_DIR)/proof_*
+	@$(MUTANT_PROOF) --stuck 1
+	@echo "mutant-interp: proving the control and datapath tasks, logs in $(MUTANT_DIR)/proof_*"
+	@status=0; sby -f -j 2 --prefix $(MUTANT_DIR)/proof < tests/mutant_interp/mutant_interp.sby \
+	    > $(MUTANT_DIR)/proof.log 2>&1 || status=$$?; \
+	grep -E '\] (summary|DONE)' $(MUTANT_DIR)/proof.log; \
+	passed=$$(grep -c 'DONE (PASS' $(MUTANT_DIR)/proof.log); \
+	if [ $$status -eq 0 ] && [ $$passed -eq 2 ]; then \
+	    echo "MUTANT-INTERP PASS: mutant 110 changes no output of tx_interp"; \
+	else \
+	    echo "MUTANT-INTERP FAIL: $$passed of 2 tasks proved (exit $$status), see $(MUTANT_DIR)/proof.log"; exit 1; \
+	fi
+
+# Show the proof failing on operand_valid stuck at 0, which the bench catches (mutant 104)
+mutant-interp-bad:
+	@mkdir -p $(MUTANT_DIR); rm -rf $(MUTANT_DIR)/proof_*
+	@$(MUTANT_PROOF) --stuck 0
+	@status=0; sby -f -j 2 --prefix $(MUTANT_DIR)/proof < tests/mutant_interp/mutant_interp.sby \
+	    > $(MUTANT_DIR)/proof_bad.log 2>&1 || status=$$?; \
+	grep -E 'failed assertion|DONE' $(MUTANT_DIR)/proof_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'proof_control\] DONE (FAIL' $(MUTANT_DIR)/proof_bad.log; then \
+	    echo "PASS: the proof found the difference of operand_valid stuck at 0"; \
+	else \
+	    echo "FAIL: the proof did not reject operand_valid stuck at 0 (exit $$status)"; exit 1; \
 	fi
