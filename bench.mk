@@ -64,7 +64,7 @@ mutant-interp:
 	    echo "MUTANT-INTERP FAIL: $$passed of 2 tasks proved (exit $$status), see $(MUTANT_DIR)/proof.log"; exit 1; \
 	fi
 
-# Show the proof failing on operand_valid stuck at 0, which the bench catches (mutant 104)
+# Show the proof failing on operand_valid stuck at 0, which acts as mutant 104 and which the bench catches
 mutant-interp-bad:
 	@mkdir -p $(MUTANT_DIR); rm -rf $(MUTANT_DIR)/proof_*
 	@$(MUTANT_PROOF) --stuck 0
