@@ -9,8 +9,8 @@ resets and supplies, or write the software that starts and stops it. What the
 block does at its ports and registers is in the interface document, and its
 function in the specification.
 
-Figures taken from a layout name it. The current figures come from the
-layout of commit 408c76c, which is not the final layout, so each topic keeps
+Figures taken from a layout name it. The figures come from the closing
+layout, which ``make signoff`` builds at commit 98327f9, and each topic keeps
 them in a table of its own. Figures that rest on the SRAM models are marked
 as estimates, because the kit gives the SRAM a typical timing view only and
 the power figures count an assumed 5 mW for each SRAM.
@@ -21,7 +21,7 @@ Outline and keep-out
 The block is a rectangle of 3,077.40 x 2,382.72 um. A 400 x 400 um keep-out
 fills its south-east corner, where the converter's sampling PLL needs quiet
 substrate. It holds no cell, no signal wire and no part of the power grid. In
-the GDS of the layout of commit 408c76c the keep-out contains only the
+the GDS of the closing layout the keep-out contains only the
 outline and blockage markers, and no drawn shape.
 
 Signals of the block route on met1 to met4, and its power grid uses met4 and
@@ -34,7 +34,7 @@ Pins
 
 Every signal pin sits on the edge that faces its partner. Pins on the north
 and south edges are on met2, and pins on the west and east edges on met3. The
-positions below are those of the layout of commit 408c76c, in um from the
+positions below are those of the closing layout, in um from the
 south-west corner.
 
 .. list-table::
@@ -117,8 +117,8 @@ drop below counts on all of them.
      - 36
      - 33.76 to 2,318.56 um
 
-These counts are those of the layout of commit 408c76c. The whole sign-off run
-of that layout gave the figures below at the typical corner in the 17a
+These counts are those of the closing layout. The whole sign-off run of that
+layout gave the figures below at the typical corner in the 17a
 workload of the testbench, counting 5 mW for each SRAM. Both are estimates. The
 drop is taken from ideal sources at the strap ends, so the drop of the chip
 grid up to those ends adds to it.
@@ -128,13 +128,13 @@ grid up to those ends adds to it.
 
    * - Figure
      - Limit
-     - Layout of commit 408c76c
+     - Closing layout
    * - static IR drop, each rail
      - 2% of the supply
-     - at most 0.77% (13.8 mV), estimate
+     - at most 0.78% (14.1 mV), estimate
    * - power
      -
-     - 250 mW, estimate
+     - 255 mW, estimate
 
 Clocks
 ------
@@ -165,7 +165,7 @@ loses throughput.
      - 75 MHz
      - north
 
-The clock trees were measured on the layout of commit 408c76c by ``make
+The clock trees were measured on the closing layout by ``make
 check-clocks``, against the limits given with the first row of each clock
 (insertion delay, then skew). It times each corner with extracted parasitics and without
 the on-chip derates, from the clock pin to the clock pin of every register
@@ -183,43 +183,42 @@ so the dsp_clk rows are estimates.
      - Skew
    * - dsp_clk (4.0 and 0.6 ns)
      - ss 1.60 V 100 C
-     - **4.180 ns**, estimate
-     - 0.470 ns, estimate
+     - 3.773 ns, estimate
+     - 0.365 ns, estimate
    * - dsp_clk
      - tt 1.80 V 25 C
-     - 2.405 ns, estimate
-     - 0.268 ns, estimate
+     - 2.201 ns, estimate
+     - 0.215 ns, estimate
    * - dsp_clk
      - ff 1.95 V -40 C
-     - 1.668 ns, estimate
-     - 0.205 ns, estimate
+     - 1.577 ns, estimate
+     - 0.194 ns, estimate
    * - cnv_clk (4.5 and 0.7 ns)
      - ss 1.60 V 100 C
-     - 1.979 ns
-     - 0.050 ns
+     - 1.507 ns
+     - 0.099 ns
    * - cnv_clk
      - tt 1.80 V 25 C
-     - 1.143 ns
-     - 0.033 ns
+     - 0.879 ns
+     - 0.047 ns
    * - cnv_clk
      - ff 1.95 V -40 C
-     - 0.793 ns
-     - 0.026 ns
+     - 0.625 ns
+     - 0.051 ns
    * - hclk (5.0 and 0.7 ns)
      - ss 1.60 V 100 C
-     - 1.803 ns
-     - 0.025 ns
+     - 1.547 ns
+     - 0.038 ns
    * - hclk
      - tt 1.80 V 25 C
-     - 1.045 ns
-     - 0.009 ns
+     - 0.926 ns
+     - 0.027 ns
    * - hclk
      - ff 1.95 V -40 C
-     - 0.731 ns
-     - 0.012 ns
+     - 0.665 ns
+     - 0.020 ns
 
-The dsp_clk insertion delay at the slow corner is over its limit. It stands
-as an open item of the project. To balance your own tree against the block,
+Every clock meets its limits at every corner. To balance your own tree against the block,
 use the clock tree paths of the timing models, which give the insertion delay
 as a function of the slew at the pin.
 
@@ -416,8 +415,8 @@ In the shift mode, drive every clock pin with the 25 MHz scan clock and set
 ``scan_en`` and ``test_mode`` to 1. Each of the 16 chains stays in one clock
 domain. The falling-edge ADC flops stand at the head of chain 14, so drive
 ``scan_in[14]`` from the falling edge. The reset synchronizers and the dsp
-release tree are on no chain. The chains below are those of the layout of
-commit 408c76c, 13,636 flops in all.
+release tree are on no chain. The chains below are those of the closing
+layout, 13,636 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +509,5 @@ figures of dsp_clk, which reaches the SRAMs, are estimates, and so are the
 arcs of any port whose path starts or ends at an SRAM. The head of each
 model names them.
 
-The GDS of the layout of commit 408c76c is not DRC clean. The whole sign-off
-run of that layout found 12 npc.2 markers, which stand as an open item of
-the project. The README lists every open item.
+The GDS of the closing layout is DRC and LVS clean in the whole sign-off run.
+The README lists what stays open.
