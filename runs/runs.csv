@@ -25,3 +25,5 @@ grt_c11,2026-12-25,0759e2f+,global route,,,,,15,,,as flow_c8 with the history SR
 flow_drc,2026-12-25,ea60be0+,final,104250,0.126,0.000,0.098,43,0,1037183,and2_0 padded one site each side at every legalization like conb_1: npc.2 12 to 0 (sign-off drc; only the pending row fails); overflow 43 then 48 after repair (free tracks left); router clean; slack electrical parasitics routing antenna placement macros grid lvs pass (setup 0.201 hold 0.083)
 stops_seed3,2026-12-25,88de252,bench,,,,,,,,stops run on the RTL in the simulator: 50 stop events within limits (acknowledge 11 dsp_clk / 3 cnv_clk cycles; service 37 dsp_clk / 12 cnv_clk cycles); no sample or tap mismatch; runs/stops.rst
 mutant_interp,2026-12-25,116e323,proof,,,,,,,,mutant 110 (operand_valid stuck at 1) proved to change no output of tx_interp (control 16 s; datapath 2 s); stuck at 0 fails; equivalence tool undecided in 2 x 300 s; runs/mutant_interp.rst
+signoff_98327f9,2026-12-25,98327f9,signoff,103458,0.240,0.000,0.079,4,0,1056839,make signoff from a clean clone: every part passed and the whole sign-off run (coverage and mutants in) gave SIGNOFF PASS with record against the renewed runs/signoff.csv; dsp_clk insertion 3.773 ns at ss and skew 0.365; overflow 4 then 8 after repair (free tracks left); router clean
+release_1.0,2026-12-25,8079f86,signoff,103458,0.240,0.000,0.079,4,0,1056839,signoff run --release from a clean clone after make layout and make handoff: SIGNOFF PASS (31 passed); a first release run without the hand-off views failed rebuilt only; runs/release_1.0.rst
