@@ -70,7 +70,7 @@ constraints of both modes, the flow to GDS with scan and clock trees, DRC,
 LVS, equivalence, crossings, timing, clock skew and insertion, power and IR
 drop, and the hand-off views.
 
-This session closed three misses of the layout of commit 408c76c:
+Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
   side edge. It is now padded one site at every legalization, as conb_1 is
