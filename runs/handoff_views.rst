@@ -222,3 +222,13 @@ The GDS is the one whose whole sign-off run found 12 npc.2 markers, and DRC
 and LVS were not run on it again. The netlist was not simulated here. Every
 figure that involves an SRAM path is an estimate. A whole sign-off run also
 judges the ``rebuilt`` check, which needs ``make handoff`` to have run first.
+
+Closing layout
+--------------
+
+The views were built again from the closing layout (commit 1f2c28b) and in
+the release clone (``runs/release_1.0.rst``). On that layout the models
+still differ from the block by the clock uncertainty on setup (0.3, 0.4 and
+0.8 ns for dsp_clk, hclk and cnv_clk ports) and by 0.05 ns on hold, as
+``make handoff-compare`` reports at ss, for example ``tx_data[0]`` setup
+-2.300 ns in the model against -2.000 ns in the block.
