@@ -268,8 +268,8 @@ that meet.
    * - ``dsp_rst_n``
      - 8 cnv_clk periods (227 ns)
      - Clears the taps, the CE buffer state, the interpolator, the pipeline,
-       ``PAIR_COUNT``, ``APPLY_PAIR``, ``DISCARD_COUNT`` and
-       ``SYMBOL_COUNT``. ``tx_ready``, ``rx_valid`` and
+       ``PAIR_COUNT``, ``APPLY_PAIR``, ``DISCARD_COUNT``, ``SYMBOL_COUNT``,
+       ``RESIDUAL_PEAK`` and ``CLIP_COUNT``. ``tx_ready``, ``rx_valid`` and
        ``dsp_stop_ack`` are low. The link leaves service. On release the dsp
        side discards the pairs still in the receive FIFO and the samples not
        yet sent from the transmit FIFO, and the register port sends the whole
@@ -330,7 +330,8 @@ written, which is the value that is sent to the dsp domain.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4B45, [15:8] version 1, [7:0] LANES
+     - [31:16] 0x4B45, [15:8] version (2 from release 1.1, 1 in
+       release 1.0), [7:0] LANES
    * - 0x004
      - ``CONTROL``
      - RW
@@ -440,12 +441,33 @@ reset aborts the read.
      - ``DISCARD_COUNT``: symbols discarded by the writer since the dsp reset
    * - 0x803
      - ``SYMBOL_COUNT``: symbols completed by the writer since the dsp reset
+   * - 0x804
+     - ``RESIDUAL_PEAK``: [15:0] the largest magnitude of the residuals sent
+       on ``rx_data`` since the last answered read of 0x804, or since the
+       dsp reset, [31:16] 0 (release 1.1)
+   * - 0x805
+     - ``CLIP_COUNT``: residuals since the dsp reset whose difference was
+       saturated, holding at 0xFFFFFFFF (release 1.1)
    * - any other
      - 0
 
 The taps are read while the echo core runs. A tap value is one that the tap
 held between two updates. Each read takes one word, so taps read one after
 another are not a snapshot of one pair.
+
+``RESIDUAL_PEAK`` and ``CLIP_COUNT`` let you watch the canceller converge and
+see when the receive path clips. Both exist from release 1.1, which adds them
+as an ECO on the 1.0 layout and shows version 2 in ``ID``. Release 1.0
+answers 0 at 0x804 and 0x805.
+
+A residual counts at the dsp_clk edge that loads it into ``rx_data``. Its
+magnitude is that of the 16-bit value, so -32768 reads as 32768 (0x8000).
+It counts as clipped only when saturation changed it, so a residual of
+0x7FFF or 0x8000 that was exact is not counted. The specification gives the
+rule (Residual peak and clip count). An answer of 0x804 restarts the peak,
+so every residual is in exactly one answer, and you choose the interval you
+watch by how often you read it. A read of 0x805 does not change the count,
+which stops at 0xFFFFFFFF until the next dsp reset.
 
 Requests that meet
 ------------------
@@ -510,6 +532,15 @@ Register port and configuration
        runs
      - The word is taken at one dsp_clk edge. A tap read at the edge of an
        update returns the value before the update.
+   * - A residual sent at the dsp_clk edge that answers a read of
+       ``RESIDUAL_PEAK``
+     - The answer holds the peak of the residuals sent before that edge. The
+       residual of that edge starts the new peak and is in the next answer.
+       With no residual at that edge the new peak is 0.
+   * - A clipped residual at the dsp_clk edge that answers a read of
+       ``CLIP_COUNT``
+     - The answer holds the count before that edge. The next read includes
+       that residual.
 
 Transmit path and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,6 +626,18 @@ together.
      - If the request is still up at the release, the dsp side takes the
        update again. The register port then sends the whole configuration
        once more.
+   * - A dsp reset while a read of ``RESIDUAL_PEAK`` or ``CLIP_COUNT`` is
+       pending
+     - The reset clears both words. The read is answered after the release,
+       from the state after the reset, as for every other word. The link
+       stays out of service until the configuration has been sent again,
+       which takes longer than the answer, so both words read 0.
+   * - dsp_clk stopped while a read of ``RESIDUAL_PEAK`` or ``CLIP_COUNT``
+       is pending
+     - The read stays pending and is answered once dsp_clk runs again. No
+       residual is sent while the clock is stopped, so nothing is lost. The
+       answer also covers pairs from the receive FIFO that are processed after
+       the clock returns and before the answer.
    * - A dsp reset while the answer to a read crosses to hclk
      - The reset clears the answer word. ``READ_DATA`` then holds the word
        read before the reset, a word read after it, or 0. A reset that falls
