@@ -2,8 +2,14 @@
 
 # The abstract and the netlist come from one session. The parasitics and the Liberty model of
 # each corner, and the constraints of each mode, each come from a session of their own.
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_SOURCE = $(RESULTS_DIR)/6_final.odb
+# HANDOFF_FLOW names the flow folder whose final layout gives the views, and HANDOFF_COMMITTED the
+# repository folder that takes the small ones. A folder other than the flow's keeps its own stamps.
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_COMMITTED ?= handoff
+HANDOFF_DIR = $(HANDOFF_FLOW)/handoff
+HANDOFF_SOURCE = $(HANDOFF_FLOW)/results/6_final.odb
+HANDOFF_STAMP_DIR = $(if $(filter $(FLOW_DIR),$(HANDOFF_FLOW)),$(STAMP_DIR),$(HANDOFF_DIR)/stamps)
+handoff_stamps = $(foreach file,$(1),$(HANDOFF_STAMP_DIR)/$(subst /,+,$(file)).md5)
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
@@ -15,16 +21,23 @@ HANDOFF_COMPARE = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/compare_$(c
 
 .PHONY: handoff handoff-views handoff-compare check-abstract check-abstract-bad
 
+ifneq ($(HANDOFF_STAMP_DIR),$(STAMP_DIR))
+$(HANDOFF_STAMP_DIR)/%.md5: $$(subst +,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
+
 handoff: $(HANDOFF_DIR)/checksums.txt check-abstract handoff-compare
 
 # Copy the small views into the repository, where sign-off holds them equal to the built ones
 handoff-views: handoff
-	@mkdir -p handoff
-	cp $(HANDOFF_VIEWS) handoff/
-	@echo "handoff-views: copied $(words $(HANDOFF_VIEWS)) views to handoff/"
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_VIEWS) $(HANDOFF_COMMITTED)/
+	@echo "handoff-views: copied $(words $(HANDOFF_VIEWS)) views to $(HANDOFF_COMMITTED)/"
 
 # Abstract and netlist
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $$(call stamps,flow/handoff.tcl $$(HANDOFF_SOURCE)) $$(MACRO_LIB_FILES)
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $$(call handoff_stamps,flow/handoff.tcl $$(HANDOFF_SOURCE)) $$(MACRO_LIB_FILES)
 	@mkdir -p $(@D)/work $(@D)/logs
 	STAGE_INPUT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(@D) $(PNR) -log $(@D)/logs/handoff.log flow/handoff.tcl > /dev/null
 
@@ -32,7 +45,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	@test -s $@
 
 # Parasitics of each corner
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $$(call stamps,flow/handoff_spef.tcl $$(HANDOFF_SOURCE)) $$(MACRO_LIB_FILES)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $$(call handoff_stamps,flow/handoff_spef.tcl $$(HANDOFF_SOURCE)) $$(MACRO_LIB_FILES)
 	@mkdir -p $(@D)/work $(@D)/logs
 	STAGE_INPUT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* \
 	    HANDOFF_LIB=$(word 1,$(HANDOFF_$*)) HANDOFF_RC_RULES=$(word 2,$(HANDOFF_$*)) \
@@ -42,7 +55,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $$(call stamps,flow/handoff_spef.tcl $$(HA
 # slow corner, where setup binds
 HANDOFF_MODE_CORNER = ss_100C_1v60
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $$(call stamps,flow/handoff_mode.tcl constraints/kenora_ec_$$*.sdc) \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $$(call handoff_stamps,flow/handoff_mode.tcl constraints/kenora_ec_$$*.sdc) \
                                      $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_MODE_CORNER).spef
 	STAGE_INPUT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(@D) HANDOFF_MODE=$* \
 	    HANDOFF_LIB=$(word 1,$(HANDOFF_$(HANDOFF_MODE_CORNER))) \
@@ -55,13 +68,13 @@ $(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc
 	grep -v -e '^set_driving_cell ' -e '^set_case_analysis ' $< > $@
 
 # Liberty model of each corner
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $$(call stamps,flow/handoff_corner.tcl) $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $$(call handoff_stamps,flow/handoff_corner.tcl) $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef \
                                      $(HANDOFF_MODEL_SDC)
 	STAGE_INPUT=$(HANDOFF_SOURCE) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
 	    HANDOFF_LIB=$(word 1,$(HANDOFF_$*)) $(PNR) -log $(@D)/logs/handoff_$*.log flow/handoff_corner.tcl > /dev/null
 
 # Merged GDS
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_FLOW)/results/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
