@@ -1,10 +1,15 @@
 # Equivalence of the flow's netlist with the RTL
 
-EQUIV_DIR = build/equiv
+EQUIV_DIR ?= build/equiv
 
 # Prove the newest checkpoint that CI builds
 EQUIV_STAGE ?= 3_3_place_dp
 EQUIV_LAYOUT ?= $(RESULTS_DIR)/$(EQUIV_STAGE).odb
+EQUIV_FLOW_SYNTH ?= $(RESULTS_DIR)/1_synth.v
+
+# Sources of the reference. Another design's sources go here and never into RTL_FILES, which the
+# flow's synthesis rule reads.
+EQUIV_RTL_FILES ?= $(RTL_FILES)
 
 # The RTL ties scan_out low and the layout stitches the chains to it, so it is compared in neither.
 EQUIV_REMOVED_PORTS = scan_out
@@ -31,7 +36,7 @@ EQUIV_GUIDE = $(if $(filter 1,$(EQUIV_HINTS)),--stages $(EQUIV_STAGES))
 # Reference
 $(EQUIV_REFERENCE_FILE): FORCE
 	@mkdir -p $(@D)
-	$(EQUIV_REFERENCE) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+	$(EQUIV_REFERENCE) --findings $(@D)/findings.txt -o $@ $(EQUIV_RTL_FILES) > $(@D)/reference.log 2>&1 \
 	    || { tail -20 $(@D)/reference.log; exit 1; }
 
 # Netlist of the layout, and a copy without the scan outputs
@@ -45,18 +50,18 @@ $(EQUIV_FUNCTIONAL): $(EQUIV_NETLIST)
 # Synthesis stages, from the flow's script and settings
 $(EQUIV_DIR)/synth/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
+	@printf '%s\n' $(EQUIV_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(EQUIV_DIR)/synth/1_synth.v: $(EQUIV_DIR)/synth/rtl.f $(RTL_FILES) tools/synth.tcl tools/equiv/synth_stages.tcl \
+$(EQUIV_DIR)/synth/1_synth.v: $(EQUIV_DIR)/synth/rtl.f $(EQUIV_RTL_FILES) tools/synth.tcl tools/equiv/synth_stages.tcl \
                               $(SYNTH_SDC_FILE) $(VIEWS)
 	rm -rf $(EQUIV_STAGES)
 	RTL_FILE_LIST=$< RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) EQUIV_STAGES_DIR=$(EQUIV_STAGES) \
 	    $(EQUIV_SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@if cmp -s $@ $(RESULTS_DIR)/1_synth.v; then \
+	@if cmp -s $@ $(EQUIV_FLOW_SYNTH); then \
 	    echo "equiv: the stages belong to the flow's synthesis netlist"; \
 	else \
-	    echo "equiv: this synthesis differs from $(RESULTS_DIR)/1_synth.v, so the stages may not guide the proof"; \
+	    echo "equiv: this synthesis differs from $(EQUIV_FLOW_SYNTH), so the stages may not guide the proof"; \
 	fi
 
 # Proof of the flow's netlist
