@@ -226,3 +226,6 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Release 1.1 ECO
+include eco.mk
