@@ -1,6 +1,6 @@
 # Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
+CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
 
 .PHONY: ci signoff $(CI_STEPS)
 
@@ -29,6 +29,9 @@ ci-tables:
 # Lock, design list, bench, coverage and mutants on the RTL
 ci-function:
 	$(SIGNOFF) run signoff/kenora_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# The same on the RTL with the ECO's patches applied
+ci-eco-function: eco-function
 
 # Full-size flow through detailed routing, fill and the GDS
 ci-layout: layout
@@ -63,17 +66,23 @@ ci-signoff: ci-layout
 	$(SIGNOFF) run signoff/kenora_ec.toml --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,rebuilt \
 	    --out build/signoff_layout
 
-# Whole sign-off from a clean checkout: the layout, the command, and the project's own checks.
-# Every part runs even after a failure, and the target fails if any part failed.
+# Whole sign-off from a clean checkout: the release layout, the command and the project's own checks,
+# then the ECO layout on it and the same for the ECO. Every part runs even after a failure, and the
+# target fails if any part failed.
 SIGNOFF_PARTS = handoff signoff-command check-clocks check-abutments check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
 
 .PHONY: $(SIGNOFF_PARTS)
 
 signoff: layout
 	@failed=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(SIGNOFF_PARTS) eco-layout; do \
 	    echo "signoff: $$part"; \
 	    $(MAKE) --no-print-directory $$part || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
+	done; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+	    echo "signoff: $$part"; \
+	    $(MAKE) --no-print-directory $$part ECO_HOLD=1 $(addprefix -o ,$(ECO_LAYOUT_FILES)) \
+	        || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
 	done; \
 	echo "signoff: $$failed parts failed"; \
 	test $$failed -eq 0
