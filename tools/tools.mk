@@ -21,3 +21,6 @@ PNR = $(TASKSET) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 PYTHON_EXE ?= python3
 IMAGE = $(TASKSET) $(PYTHON_EXE)
 MERGE = $(TASKSET) $(PYTHON_EXE)
+
+# Antenna repair of the ECO, which leaves the held nets of the start layout alone
+export ECO_ANTENNA_HOOK ?= tools/hooks/eco_antennas.tcl
