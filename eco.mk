@@ -18,12 +18,18 @@ $(error FLOW_DIR=$(FLOW_DIR) is the ECO's folder, which the release flow must no
 endif
 
 # ECO layout
+# With ECO_HOLD=1, as make signoff sets it after eco-layout, the ECO layout's rules are left out, so
+# that its files are read as they are and a failed ECO layout is not started again by every check.
+ECO_HOLD ?= 0
+
+ifneq ($(ECO_HOLD),1)
 ifneq ($(wildcard eco_layout.mk),)
 include eco_layout.mk
 else
 .PHONY: eco-layout
 eco-layout:
 	@echo "eco-layout: eco_layout.mk is missing, so there is no ECO layout to build"; exit 1
+endif
 endif
 
 .PHONY: eco-src eco-function equiv-eco equiv-eco-bad equiv-eco-released check-clocks-eco check-abutments-eco \
@@ -63,14 +69,9 @@ $(ECO_SRC_DIR)/inputs.md5: FORCE
 
 # Sub-makes
 # The ECO targets read the release layout and its SRAM views but never build them, so the release
-# targets that they call get those files with -o. With ECO_HOLD=1, as make signoff sets it after
-# eco-layout, the ECO layout's files are held the same way, and a failed ECO layout is not started
-# again by every check.
+# targets that they call get those files with -o.
 ECO_RELEASE_FILES = $(VIEWS) $(RESULTS_DIR)/6_final.odb
-ECO_LAYOUT_FILES = $(ECO_RESULTS_DIR)/1_synth.v $(addprefix $(ECO_FINAL),.odb .def .v .gds)
-ECO_HOLD ?= 0
-ECO_MAKE_FLAGS = --no-print-directory $(addprefix -o ,$(ECO_RELEASE_FILES)) \
-    $(if $(filter 1,$(ECO_HOLD)),$(addprefix -o ,$(ECO_LAYOUT_FILES)))
+ECO_MAKE_FLAGS = --no-print-directory $(addprefix -o ,$(ECO_RELEASE_FILES))
 
 # Sources of the patched design, read once the copy exists
 ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
@@ -127,7 +128,9 @@ reset-x-eco: eco-src $(ECO_FINAL).v
 	$(PYTHON) scripts/check_reset_x.py --build $(ECO_CHECKS_DIR)/reset_x_final --design $(ECO_DESIGN) \
 	    --netlist $(ECO_FINAL).v
 
+# Write the stitched netlist on every call, since one from another layout may be newer.
 scan-shift-eco: $(ECO_FINAL).odb
+	@rm -f $(ECO_CHECKS_DIR)/kenora_ec_stitched.v
 	@$(MAKE) $(ECO_MAKE_FLAGS) scan-shift CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_LAYOUT=$(ECO_FINAL).odb
 
 # Hand-off views of the ECO layout, and the small ones copied to handoff/eco1
