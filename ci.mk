@@ -81,8 +81,7 @@ signoff: layout
 	done; \
 	for part in $(ECO_SIGNOFF_PARTS); do \
 	    echo "signoff: $$part"; \
-	    $(MAKE) --no-print-directory $$part ECO_HOLD=1 $(addprefix -o ,$(ECO_LAYOUT_FILES)) \
-	        || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
+	    $(MAKE) --no-print-directory $$part ECO_HOLD=1 || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
 	done; \
 	echo "signoff: $$failed parts failed"; \
 	test $$failed -eq 0
