@@ -37,11 +37,13 @@ endif
         signoff-eco
 
 # Patched sources
-# The copy is made again whenever a patch, a released source or this script changes in content.
-# A patch must apply exactly: a rejected hunk, a hunk that needs fuzz or a patch already applied
-# stops the copy.
+# The copy is made again whenever a patch, a released source or the rebase script changes in
+# content. A patch must apply exactly: a rejected hunk, a hunk that needs fuzz or a patch already
+# applied stops the copy. rtl.md5 keeps its date while the patched RTL stays the same, so that a
+# change of the testbench or the model alone does not start the ECO's synthesis again.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_INPUTS = $(ECO_PATCHES) design.json $(sort $(shell find rtl model tb -type f)) scripts/rebase_design.py
+ECO_RTL_STAMP = $(ECO_SRC_DIR)/rtl.md5
 
 eco-src: $(ECO_SRC_DIR)/inputs.md5
 
@@ -51,6 +53,7 @@ $(ECO_SRC_DIR)/inputs.md5: FORCE
 	if [ -f $@ ] && [ "$$sums" = "$$(cat $@)" ]; then \
 	    echo "eco-src: $(ECO_SRC_DIR) is up to date"; exit 0; \
 	fi; \
+	old_rtl=$$(cat $(ECO_RTL_STAMP) 2>/dev/null); old_date=$$(stat -c %Y $(ECO_RTL_STAMP) 2>/dev/null); \
 	rm -rf $(ECO_SRC_DIR); mkdir -p $(ECO_SRC_DIR); \
 	cp -r rtl model tb design.json $(ECO_SRC_DIR)/; \
 	for patch in $(abspath $(ECO_PATCHES)); do \
@@ -65,6 +68,10 @@ $(ECO_SRC_DIR)/inputs.md5: FORCE
 	done; \
 	rm -f $(ECO_SRC_DIR)/patch.log; \
 	python3 scripts/rebase_design.py $(ECO_SRC_DIR) || { rm -rf $(ECO_SRC_DIR); exit 1; }; \
+	(cd $(ECO_SRC_DIR) && md5sum rtl/*) > $(ECO_RTL_STAMP); \
+	if [ -n "$$old_date" ] && [ "$$old_rtl" = "$$(cat $(ECO_RTL_STAMP))" ]; then \
+	    touch -d @$$old_date $(ECO_RTL_STAMP); echo "eco-src: the patched RTL is unchanged"; \
+	fi; \
 	echo "$$sums" > $@
 
 # Sub-makes
