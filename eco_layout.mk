@@ -37,7 +37,7 @@ ECO_SPEF_FF = $(FLOW_DIR)/handoff/$(DESIGN_NAME)_ff_n40C_1v95.spef
 .PHONY: eco-layout eco-synth eco-patch
 
 eco-layout: $(ECO_FINAL).gds $(ECO_REPORTS_DIR)/6_timing.rpt $(ECO_REPORTS_DIR)/6_final.png \
-            $(ECO_REPORTS_DIR)/6_patch.png
+            $(ECO_REPORTS_DIR)/6_patch.png $(ECO_REPORTS_DIR)/6_patch_window.png
 eco-synth: $(ECO_RESULTS_DIR)/1_synth.v
 eco-patch: $(ECO_RESULTS_DIR)/7_0_patch.json
 
@@ -96,7 +96,11 @@ $(ECO_REPORTS_DIR)/6_timing.rpt: $(ECO_FINAL).odb $(call eco_stamps,flow/report_
 $(ECO_REPORTS_DIR)/6_final.png: $(ECO_FINAL).odb $(call eco_stamps,flow/image.py)
 	STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_SIZE=2400 $(IMAGE) flow/image.py
 
-# The window around the new cells, from the patch report
-$(ECO_REPORTS_DIR)/6_patch.png: $(ECO_FINAL).odb $(call eco_stamps,flow/image.py)
-	STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_SIZE=1600 \
-	    IMAGE_WINDOW="$$(sed -n 's/^window: //p' $(ECO_REPORTS_DIR)/7_1_patch.txt)" $(IMAGE) flow/image.py
+# The cells that the ECO added, over the whole die and in the window around them
+$(ECO_REPORTS_DIR)/6_patch.png: $(ECO_FINAL).odb $(call eco_stamps,flow/eco/image_patch.py)
+	START_DEF=$(RESULTS_DIR)/6_final.def STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_SIZE=1600 MARK_UM=6 \
+	    $(IMAGE) flow/eco/image_patch.py
+
+$(ECO_REPORTS_DIR)/6_patch_window.png: $(ECO_FINAL).odb $(call eco_stamps,flow/eco/image_patch.py)
+	START_DEF=$(RESULTS_DIR)/6_final.def STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_SIZE=1600 MARK_UM=2 \
+	    IMAGE_WINDOW="$$(sed -n 's/^window: //p' $(ECO_REPORTS_DIR)/7_1_patch.txt)" $(IMAGE) flow/eco/image_patch.py

@@ -60,6 +60,11 @@ proc driver_point {net} {
     return ""
 }
 
+proc is_buffer {inst} {
+    return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf[0-9a-z]*|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} \
+                [[$inst getMaster] getName]]
+}
+
 proc new_net {name} {
     global block
     set net [odb::dbNet_create $block $name]
@@ -373,7 +378,7 @@ proc buffer_copies {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[dict exists $::is_new $inst] || ![string match *__buf_* [[$inst getMaster] getName]]} continue
+            if {[dict exists $::is_new $inst] || ![is_buffer $inst]} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
                 lappend copies $output
@@ -527,14 +532,19 @@ foreach inst $new_registers {
     dict set touched [lindex $best 1] 1
 }
 
-# Stitch each new flop into the dsp_clk chain beside it: after the nearest chain flop that is
-# not a tail, so that the chain keeps its head and tail and gains the flop in the middle.
+# Stitch each new flop into the nearest dsp_clk chain that has room, after its nearest flop that
+# is not a tail, so that every chain keeps its head and tail. A chain has room until it reaches
+# its share of the new total, which keeps the chains within one flop of each other.
 proc scan_next {flop} {
     set output [$flop findITerm Q]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         return ""
     }
-    set queue [list [$output getNet]]
+    return [scan_load [$output getNet]]
+}
+
+proc scan_load {net} {
+    set queue [list $net]
     while {[llength $queue]} {
         set current [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -544,9 +554,8 @@ proc scan_next {flop} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return $iterm
             }
-            set cell [[$inst getMaster] getName]
             set output [$inst findITerm X]
-            if {[regexp {__(buf|dlygate|clkbuf|dlymetal)} $cell] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            if {[is_buffer $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
             }
         }
@@ -554,15 +563,62 @@ proc scan_next {flop} {
     return ""
 }
 
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\\?\[(\d+)\\?\]$} [$bterm getName] -> chain]} continue
+    set next [scan_load [$bterm getNet]]
+    set count 0
+    while {$next ne ""} {
+        set flop [$next getInst]
+        dict set chain_of $flop $chain
+        incr count
+        set next [scan_next $flop]
+    }
+    dict set chain_length $chain $count
+}
+set dsp_chains {}
+dict for {net flops} $leaf_loads {
+    foreach flop $flops {
+        if {[dict exists $chain_of $flop] && [dict get $chain_of $flop] ni $dsp_chains} {
+            lappend dsp_chains [dict get $chain_of $flop]
+        }
+    }
+}
+set dsp_chains [lsort -integer $dsp_chains]
+note "scan: chains [join [lmap chain [lsort -integer [dict keys $chain_length]] {format %d:%d $chain [dict get $chain_length $chain]}] { }], on dsp_clk [join $dsp_chains /]"
+set total [llength $new_registers]
+foreach chain $dsp_chains {
+    incr total [dict get $chain_length $chain]
+}
+set share [expr {$total / [llength $dsp_chains]}]
+set longer [expr {$total % [llength $dsp_chains]}]
+set room [dict create]
+foreach chain [lsort -integer -decreasing -command {apply {{a b} {
+        expr {[dict get $::chain_length $a] - [dict get $::chain_length $b]}}}} $dsp_chains] {
+    set target [expr {$share + ($longer > 0)}]
+    incr longer -1
+    dict set room $chain [expr {$target - [dict get $chain_length $chain]}]
+    if {[dict get $room $chain] < 0} {
+        error "chain $chain is longer than its share of $target flops"
+    }
+}
+note "scan: dsp_clk chains [join [lmap chain $dsp_chains {dict get $chain_length $chain}] /] flops, room [join [lmap chain $dsp_chains {dict get $room $chain}] /]"
+
 set stitched 0
 foreach inst $new_registers {
     lassign [center $inst] x y
     set best ""
+    set nearest ""
     dict for {net flops} $leaf_loads {
         foreach flop $flops {
-            if {[dict exists $is_new $flop]} continue
+            if {[dict exists $is_new $flop] || ![dict exists $chain_of $flop]} continue
             lassign [center $flop] flop_x flop_y
             set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+            if {[dict get $room [dict get $chain_of $flop]] <= 0} continue
             if {$best ne "" && $distance >= [lindex $best 0]} continue
             set next [scan_next $flop]
             if {$next eq ""} continue
@@ -573,13 +629,17 @@ foreach inst $new_registers {
         error "no chain flop found for [$inst getName]"
     }
     lassign $best distance flop next
+    set chain [dict get $chain_of $flop]
+    dict incr room $chain -1
+    dict set chain_of $inst $chain
     set link [$next getNet]
     $next disconnect
     $next connect [[$inst findITerm Q] getNet]
     [$inst findITerm SCD] connect $link
     dict set touched $link 1
     incr stitched
-    note "scan: [$inst getName] after [$flop getName], before [[$next getInst] getName]"
+    note [format "scan: %s in chain %d after %s, %.1f um away, the nearest chain flop %.1f um" [$inst getName] \
+              $chain [$flop getName] [expr {$distance / double($dbu)}] [expr {$nearest / double($dbu)}]]
 }
 
 # Join the new cells to the supplies
@@ -637,21 +697,23 @@ foreach {inst status} $locked {
     $inst setPlacementStatus $status
 }
 
-# Note the window around the new cells for the picture
-set box ""
+# Note the window that holds most new cells, for the picture
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} continue
     lassign [center $inst] x y
-    if {$box eq ""} {
-        set box [list $x $y $x $y]
-    }
-    set box [list [expr {min($x, [lindex $box 0])}] [expr {min($y, [lindex $box 1])}] \
-                 [expr {max($x, [lindex $box 2])}] [expr {max($y, [lindex $box 3])}]]
+    lappend xs $x
+    lappend ys $y
 }
-set margin [expr {30 * $dbu}]
-puts $report [format "window: %.1f %.1f %.1f %.1f" [expr {([lindex $box 0] - $margin) / double($dbu)}] \
-                  [expr {([lindex $box 1] - $margin) / double($dbu)}] [expr {([lindex $box 2] + $margin) / double($dbu)}] \
-                  [expr {([lindex $box 3] + $margin) / double($dbu)}]]
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low [expr {[llength $xs] / 10}]
+set high [expr {[llength $xs] * 9 / 10}]
+set margin [expr {40 * $dbu}]
+puts $report [format "window: %.1f %.1f %.1f %.1f" [expr {([lindex $xs $low] - $margin) / double($dbu)}] \
+                  [expr {([lindex $ys $low] - $margin) / double($dbu)}] [expr {([lindex $xs $high] + $margin) / double($dbu)}] \
+                  [expr {([lindex $ys $high] + $margin) / double($dbu)}]]
 
 # Count the cells against the start
 set added 0
