@@ -229,3 +229,4 @@ FORCE:
 
 # Release 1.1 ECO
 include eco.mk
+include monitor.mk

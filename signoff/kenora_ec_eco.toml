@@ -166,7 +166,19 @@ except = [
     "u_dsp_regs.residual_peak_q*",
     "u_dsp_regs.clip_count_q*",
     "u_ec_core.error_clip*",
-    # cells swept from the changed cones, as the ECO run reports them
+    # cells swept from the changed cones, as the ECO's patch report lists them
+    "_139628_", "_139630_", "_084633_", "_114982_", "_098786_", "_108125_", "_108127_", "_108129_",
+    "_107567_", "_107569_", "_107571_", "_107573_", "_107575_", "_084635_", "_107577_", "_107579_",
+    "_107581_", "_107583_", "_107585_", "_108131_", "_108133_", "_108135_", "_108137_", "_108139_",
+    "_084637_", "_108141_", "_108143_", "_084639_", "_084641_", "_084643_", "_084645_", "_084647_",
+    "_098782_", "_098784_", "_139627_", "_139629_", "_084632_", "_099979_", "_098785_", "_108124_",
+    "_108126_", "_108128_", "_107566_", "_107568_", "_107570_", "_107572_", "_107574_", "_084634_",
+    "_107576_", "rebuffer7485", "rebuffer7487", "_107578_", "_107580_", "_107582_", "_107584_",
+    "_108130_", "_108132_", "_108134_", "_108136_", "_108138_", "_084636_", "_108140_", "_108142_",
+    "_084638_", "_084640_", "_084642_", "_084644_", "_084646_", "rebuffer7484", "rebuffer7486",
+    "_098781_", "_098783_", "rebuffer15252", "_127337_", "_134487_", "rebuffer6656", "_084631_",
+    "rebuffer4863", "rebuffer4862", "_084626_", "_084628_", "_084605_", "_127336_", "_084630_",
+    "_084625_", "rebuffer6062", "rebuffer4861",
 ]
 reason = "the flops of RESIDUAL_PEAK, CLIP_COUNT and the residual's clip flag are new and join the dsp_clk tree at a leaf beside them, and the gates of the read word and ID cones that the ECO replaced are removed"
 
