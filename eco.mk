@@ -51,6 +51,9 @@ $(ECO_SRC_DIR)/inputs.md5: FORCE
 	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco-src: no patch in eco/"; exit 1; fi
 	@sums=$$(md5sum $(ECO_INPUTS)) || exit 1; \
 	if [ -f $@ ] && [ "$$sums" = "$$(cat $@)" ]; then \
+	    if [ ! -f $(ECO_RTL_STAMP) ]; then \
+	        (cd $(ECO_SRC_DIR) && md5sum rtl/*) > $(ECO_RTL_STAMP); touch -r $@ $(ECO_RTL_STAMP); \
+	    fi; \
 	    echo "eco-src: $(ECO_SRC_DIR) is up to date"; exit 0; \
 	fi; \
 	old_rtl=$$(cat $(ECO_RTL_STAMP) 2>/dev/null); old_date=$$(stat -c %Y $(ECO_RTL_STAMP) 2>/dev/null); \
