@@ -34,7 +34,7 @@ ECO_VARIABLES = ECO_CHANGED_REGISTERS ECO_PREFIX ECO_LEAF_LIMIT MIN_ROUTING_LAYE
 ECO_SPEF_SS = $(FLOW_DIR)/handoff/$(DESIGN_NAME)_ss_100C_1v60.spef
 ECO_SPEF_FF = $(FLOW_DIR)/handoff/$(DESIGN_NAME)_ff_n40C_1v95.spef
 
-.PHONY: eco-layout eco-synth eco-patch
+.PHONY: eco-layout eco-synth eco-patch eco-doc-images
 
 eco-layout: $(ECO_FINAL).gds $(ECO_REPORTS_DIR)/6_timing.rpt $(ECO_REPORTS_DIR)/6_final.png \
             $(ECO_REPORTS_DIR)/6_patch.png $(ECO_REPORTS_DIR)/6_patch_window.png
@@ -104,3 +104,10 @@ $(ECO_REPORTS_DIR)/6_patch.png: $(ECO_FINAL).odb $(call eco_stamps,flow/eco/imag
 $(ECO_REPORTS_DIR)/6_patch_window.png: $(ECO_FINAL).odb $(call eco_stamps,flow/eco/image_patch.py)
 	START_DEF=$(RESULTS_DIR)/6_final.def STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=$@ IMAGE_SIZE=1600 MARK_UM=2 \
 	    IMAGE_WINDOW="$$(sed -n 's/^window: //p' $(ECO_REPORTS_DIR)/7_1_patch.txt)" $(IMAGE) flow/eco/image_patch.py
+
+# Pictures for the ECO record, small enough to commit
+eco-doc-images: $(ECO_FINAL).odb
+	START_DEF=$(RESULTS_DIR)/6_final.def STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=runs/eco1_patch.png IMAGE_SIZE=900 \
+	    MARK_UM=8 $(IMAGE) flow/eco/image_patch.py
+	START_DEF=$(RESULTS_DIR)/6_final.def STAGE_INPUT=$(ECO_FINAL).def IMAGE_FILE=runs/eco1_window.png IMAGE_SIZE=900 \
+	    MARK_UM=2 IMAGE_WINDOW="$$(sed -n 's/^window: //p' $(ECO_REPORTS_DIR)/7_1_patch.txt)" $(IMAGE) flow/eco/image_patch.py
