@@ -1,6 +1,7 @@
 # Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
+CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff \
+    ci-eco-layout
 
 .PHONY: ci signoff $(CI_STEPS)
 
@@ -35,6 +36,15 @@ ci-eco-function: eco-function
 
 # Full-size flow through detailed routing, fill and the GDS
 ci-layout: layout
+
+# The ECO on the release's routed database, held to its frozen parts and cell goals, with its
+# slack and routing, the project's floorplan, clock, abutment, scan and reset checks on its layout,
+# the proof of its netlist against the patched RTL, and the monitor word proofs
+ci-eco-layout: ci-layout
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory ECO_HOLD=1 check-floorplan-eco check-clocks-eco check-abutments-eco scan-shift-eco reset-x-eco
+	$(MAKE) --no-print-directory ECO_HOLD=1 equiv-eco monitor-words monitor-words-bad
+	$(SIGNOFF) run signoff/kenora_ec_eco.toml --only frozen,routing,parasitics,slack --out build/signoff_eco_ci
 
 # Constraints and taps on the placed layout
 ci-early: signoff-early
