@@ -156,4 +156,4 @@ signoff-eco: eco-src
 
 # Parts of make signoff after eco-layout, which take the ECO layout as it left it
 ECO_SIGNOFF_PARTS = handoff-eco signoff-eco check-clocks-eco check-abutments-eco check-floorplan-eco \
-    reset-x-eco-rtl reset-x-eco scan-shift-eco equiv-eco equiv-eco-bad
+    reset-x-eco-rtl reset-x-eco scan-shift-eco equiv-eco equiv-eco-bad monitor-words
