@@ -13,3 +13,17 @@ kenora_ec,setup_slack_ns,0.239654
 kenora_ec,synth_cells,86002
 kenora_ec,timed_endpoints,65155
 kenora_ec,wire_length_um,4.84403e+06
+kenora_ec-eco1,bench_samples_per_cnv_cycle,1
+kenora_ec-eco1,cell_area_um2,1.06144e+06
+kenora_ec-eco1,core_area_um2,7.10396e+06
+kenora_ec-eco1,die_area_um2,7.33258e+06
+kenora_ec-eco1,excepted_endpoints,856
+kenora_ec-eco1,exceptions,28
+kenora_ec-eco1,hold_slack_ns,0.080121
+kenora_ec-eco1,max_delays_ns,49.435
+kenora_ec-eco1,period_ns,9.435
+kenora_ec-eco1,power_mw,255.503
+kenora_ec-eco1,setup_slack_ns,0.228654
+kenora_ec-eco1,synth_cells,87167
+kenora_ec-eco1,timed_endpoints,65449
+kenora_ec-eco1,wire_length_um,4.89525e+06
