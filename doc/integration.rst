@@ -445,6 +445,15 @@ handoff-views`` copies the abstract, the timing models and the constraints
 into ``handoff/``, where the repository keeps them. The GDS, the netlist and
 the parasitics are large, so they are built on demand and never committed.
 
+Release 1.1 has its own views, built from the ECO layout by ``make
+handoff-eco`` and kept in ``handoff/eco1/`` by ``make handoff-views-eco``,
+with the same names as the table below gives. Its abstract equals that of
+release 1.0, since the ECO keeps the outline, the pins and the grid. Its
+timing models and constraints are written anew from the ECO layout, so their
+figures and the reference registers of the port budgets follow its clock
+arrivals and its rebuilt read port. Integrate release 1.1 with the views in
+``handoff/eco1/``.
+
 .. list-table::
    :header-rows: 1
 
