@@ -147,6 +147,12 @@ scan-shift-eco: $(ECO_FINAL).odb
 handoff-eco: $(ECO_FINAL).odb $(ECO_FINAL).gds
 	@$(MAKE) $(ECO_MAKE_FLAGS) handoff HANDOFF_FLOW=$(ECO_FLOW_DIR)
 
+# make handoff builds the views of both layouts. The sub-make for the ECO's views names the ECO's
+# flow folder, which keeps it from calling itself.
+ifeq ($(HANDOFF_FLOW),$(FLOW_DIR))
+handoff: handoff-eco
+endif
+
 handoff-views-eco: $(ECO_FINAL).odb $(ECO_FINAL).gds
 	@$(MAKE) $(ECO_MAKE_FLAGS) handoff-views HANDOFF_FLOW=$(ECO_FLOW_DIR) HANDOFF_COMMITTED=handoff/eco1
 
