@@ -42,7 +42,12 @@ eco-synth: $(ECO_RESULTS_DIR)/1_synth.v
 eco-patch: $(ECO_RESULTS_DIR)/7_0_patch.json
 
 # Synthesis of the patched RTL
-$(ECO_RESULTS_DIR)/rtl.f: $(ECO_SRC_DIR)/inputs.md5
+# The RTL stamp keeps its date while the patched RTL is unchanged, so that a testbench or model
+# patch alone does not start the synthesis again.
+$(ECO_RTL_STAMP): $(ECO_SRC_DIR)/inputs.md5
+	@test -f $@
+
+$(ECO_RESULTS_DIR)/rtl.f: $(ECO_RTL_STAMP)
 	@mkdir -p $(@D)
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["files"]))' > $@
 
