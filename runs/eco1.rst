@@ -69,12 +69,15 @@ Steps
      - ``flow/eco/patch.tcl``
      - Removed the wires of the 203 routed nets that the change touched and
        routed the changed nets again. Two gcell edges end 2 tracks over
-       their adjusted capacity. The antenna repair on the changed nets added
-       one diode.
+       their adjusted capacity. The antenna repair on the changed nets found
+       no violation.
    * - Detailed route, fill and GDS
      - ``flow/route_detail.tcl``, ``flow/finish.tcl``,
        ``flow/merge_gds.py``, all unchanged
-     - No router violation. Fill and the merged GDS as in release 1.0.
+     - No router violation. The router found 24 antenna violations on its
+       own wires and mended them with 25 metal bridges and one load gate
+       (``antload3``), after which ``check_antennas`` found none. Fill and the
+       merged GDS as in release 1.0.
 
 The frozen check of sign-off compares the ECO layout with the 1.0 final
 database:
