@@ -28,3 +28,4 @@ mutant_interp,2026-12-25,116e323,proof,,,,,,,,mutant 110 (operand_valid stuck at
 signoff_98327f9,2026-12-25,98327f9,signoff,103458,0.240,0.000,0.079,4,0,1056839,make signoff from a clean clone: every part passed and the whole sign-off run (coverage and mutants in) gave SIGNOFF PASS with record against the renewed runs/signoff.csv; dsp_clk insertion 3.773 ns at ss and skew 0.365; overflow 4 then 8 after repair (free tracks left); router clean
 release_1.0,2026-12-25,8079f86,signoff,103458,0.240,0.000,0.079,4,0,1056839,signoff run --release from a clean clone after make layout and make handoff: SIGNOFF PASS (31 passed); a first release run without the hand-off views failed rebuilt only; runs/release_1.0.rst
 eco1,2026-12-25,c8d64c1,eco,103950,0.229,0.000,0.080,2,0,1061441,ECO of release 1.1 on the routed 1.0 database: 364 gates copied after 244 cone nets were proved equal to layout nets; 579 cells added, 87 removed, none moved or resized; whole sign-off of the ECO configuration SIGNOFF PASS (31 passed); runs/eco1.rst
+release_1.1,2026-12-26,0c3d9ee,signoff,103950,0.229,0.000,0.080,2,0,1061441,release 1.1: make signoff from a clean clone of c8d64c1 passed every part (SIGNOFF PASS kenora_ec 31 passed and kenora_ec-eco1 32 passed); signoff run --release of the ECO configuration on 0c3d9ee: SIGNOFF PASS (32 passed); runs/release_1.1.rst
