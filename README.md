@@ -16,47 +16,57 @@ and east, and the keep-out at the south-east corner.
 
 ## Status
 
-This is release 1.0, commit 8079f86, and it is signed off. From clean
-clones, `make signoff` passed every part with SIGNOFF PASS, and
-`signoff run signoff/kenora_ec.toml --release` gave `SIGNOFF PASS kenora_ec:
-31 passed`. The verdicts, the hand-off views with their checksums and what
-stays open are in [runs/release_1.0.rst](runs/release_1.0.rst).
+This is release 1.1, commit 0c3d9ee. It adds the `RESIDUAL_PEAK` and
+`CLIP_COUNT` words to the dsp read space and reads version 2 in `ID`
+([doc/interface.rst](doc/interface.rst)). The change is an ECO on the routed
+database of release 1.0: the RTL, model and testbench changes are patches in
+[eco/](eco/), and `make eco-layout` applies the layout change to the 1.0
+database with every start cell held in place. The released RTL, constraints
+and flow are unchanged, so `make layout` still rebuilds the 1.0 database and
+`signoff/kenora_ec.toml` still signs it off. The ECO has its own sign-off
+configuration, `signoff/kenora_ec_eco.toml`, with the same locked limits.
+Both are signed off. The verdicts, the hand-off views with their checksums
+and what stays open are in [runs/release_1.1.rst](runs/release_1.1.rst), and
+the ECO's steps and figures in [runs/eco1.rst](runs/eco1.rst).
 
-The figures below come from `make signoff` run from a clean clone of commit
-98327f9, whose design and flow equal those of the release. It rebuilt the
-layout from the RTL, wrote the hand-off views, ran the whole sign-off command
-in both modes at every corner with coverage and mutants, and ran the
-project's own checks. The SRAM macros
-have typical timing and power views only, so every timing, power and IR figure
-that involves an SRAM is an estimate.
+Release 1.0 is commit 8079f86 ([runs/release_1.0.rst](runs/release_1.0.rst)).
+Its figures below come from `make signoff` run from a clean clone of commit
+98327f9, whose design and flow equal those of release 1.0. The release 1.1
+figures come from `make signoff` run from a clean clone of commit
+c8d64c1, which built the 1.0 layout, the ECO on it and the hand-off
+views of both, and ran both sign-off configurations in full and the project's
+checks on both layouts. The SRAM macros have typical timing and power views
+only, so every timing, power and IR figure that involves an SRAM is an
+estimate.
 
 ## Targets and results
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | `make check-clocks` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | `make check-clocks` |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | `make check-clocks` |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | `make stops`, [runs/stops.rst](runs/stops.rst) |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | `make check-floorplan` |
-| Signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | | 255 mW | sign-off `power`, estimate |
-| DRC | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Equivalence, netlists vs RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | `make scan-shift` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | `make reset-x` |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Source |
+| --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | `make check-clocks`, `make check-clocks-eco` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | `make stops`, [runs/stops.rst](runs/stops.rst) |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | sign-off `ir`, estimate |
+| Power, 17a workload |  | 255 mW | 256 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | `make reset-x`, `make reset-x-eco` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 | sign-off `frozen`, `goals` |
 
 Global routing ends 4 tracks over the adjusted capacity, 8 after the repairs
 that follow it (see below). The worst paths of each clock are in
@@ -69,6 +79,13 @@ testbench with every review case and the stop-and-restart record, the
 constraints of both modes, the flow to GDS with scan and clock trees, DRC,
 LVS, equivalence, crossings, timing, clock skew and insertion, power and IR
 drop, and the hand-off views.
+
+Release 1.1 closes the change of the two monitor words as an ECO. The patched
+RTL is proved equal to the ECO netlist, the bench tests both words against
+the model in every run, and two proofs cover what simulation cannot reach:
+the peak's answer edge and the count's limit (`make monitor-words`). The ECO
+added 579 cells and moved none of the 1.0 layout
+([runs/eco1.rst](runs/eco1.rst)).
 
 Three misses of the layout of commit 408c76c are now closed:
 
@@ -101,6 +118,15 @@ Open:
 - The dsp_clk insertion delay depends on the tree builder's balancing: the
   same settings gave 3.151 ns on a placement that differed in a few padded
   cells. The flow repeats exactly with the same files and thread count.
+- To keep the 14 dsp_clk chains within one flop of each other, the ECO
+  stitched some new flops into chains up to 1.5 mm away rather than into
+  the chain beside them, and the long scan wires took buffers
+  ([runs/eco1.rst](runs/eco1.rst)).
+- The ECO copies more of the new read word mux than the change needs (364
+  gates in all), because the resynthesized mux shares few nets with the
+  released one.
+- The stop-and-restart record was not written again for release 1.1. The
+  bench's stops runs pass on the patched RTL.
 
 ## Using the repository
 
@@ -109,12 +135,16 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff` | the layout, the hand-off views, the whole sign-off command and the project's own checks |
-| `make handoff`, `make handoff-views` | the hand-off views (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the small ones into `handoff/` |
+| `make signoff` | the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts |
+| `make handoff`, `make handoff-views` | the hand-off views of both layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
 | `make stops`, `make mutant-interp` | the stop-and-restart record, and the proof that the surviving interpolator mutant changes no output |
+| `make eco-src`, `make eco-layout` | the patched sources of release 1.1 in `build/eco/src`, and the ECO on the routed 1.0 database, about 2 minutes on 8 threads |
+| `make eco-function`, `make signoff-eco`, `make handoff-eco`, `make handoff-views-eco` | the ECO configuration's function checks, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/eco1/` |
+| `make check-clocks-eco`, `make check-floorplan-eco`, `make check-abutments-eco`, `make scan-shift-eco`, `make reset-x-eco`, `make equiv-eco` | the project's checks on the ECO layout, and the proof of its netlist against the patched RTL |
+| `make monitor-words` | the proofs of the peak's answer edge and the count's limit on the patched `dsp_regs` |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
@@ -125,8 +155,15 @@ early sign-off on the placed design, the floorplan check, the reset and scan
 shift simulations on the RTL and the final netlist, the clock and abutment
 checks, the stop record's reader and the mutant proof, the equivalence proof,
 and the sign-off checks for constraints, macros, supplies, routing, slack and
-the hand-off views on the routed layout. Each of the project's own checks is
-also run once on a bad input. It takes about 30 minutes.
+the hand-off views on the routed layout. For release 1.1 it also applies the
+patches and runs the ECO configuration's lock, design, bench, coverage and
+mutants checks on the patched RTL, builds the ECO on the routed 1.0 layout,
+runs the project's checks on the ECO layout, proves its netlist equal to the
+patched RTL and the monitor words' rules, and runs the ECO configuration's
+frozen, routing, parasitics and slack checks on it. Each of the project's own
+checks is also run once on a bad input. Dry runs from clean clones of
+commits c8d64c1 and 0c3d9ee took 35 and 38 minutes, each on a machine that
+ran a whole sign-off at the same time.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -139,6 +176,7 @@ listed in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and requests that meet
 - [doc/integration.rst](doc/integration.rst): pins, clocks, resets, supplies, port budgets, programming and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [tb/README.rst](tb/README.rst): the testbench runs
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the closing layout
+- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`
+- [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, and in `handoff/eco1/` those of the ECO layout
 - [runs/](runs/): the table of runs and the records of the runs that decided something
