@@ -6,6 +6,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/settings.mk
+# Release 1.2 builds with the release flow and its own settings on top
+ifeq ($(RELEASE_LP),1)
+include flow/lp/settings.mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow
@@ -80,10 +84,11 @@ $(RESULTS_DIR)/1_synth.v: $(call stamps,$(RTL_FILE_LIST) $(RTL_FILES) tools/synt
 # Each stage reads the checkpoint of the one before and writes its own, as .odb and DEF.
 LAYOUT_SCRIPTS = flow/load.tcl flow/sram_loads.tcl $(SDC_FILE) constraints/kenora_ec_func.sdc $(VIEWS)
 
+# A release's own settings may give a stage another script, as STAGE_SCRIPT_<stage>.
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: $(call stamps,flow/$(2).tcl $(LAYOUT_SCRIPTS) $(3)) $(STAMP_DIR)/$(4).vars
+$(RESULTS_DIR)/$(1).odb: $(call stamps,$(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) $(LAYOUT_SCRIPTS) $(3)) $(STAMP_DIR)/$(4).vars
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	STAGE_INPUT=$(3) STAGE_NAME=$(1) $(PNR) -log $(LOG_DIR)/$(1).log flow/$(2).tcl > /dev/null
+	STAGE_INPUT=$(3) STAGE_NAME=$(1) $(PNR) -log $(LOG_DIR)/$(1).log $(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) > /dev/null
 endef
 
 $(eval $(call layout_stage,2_1_floorplan,floorplan,$(RESULTS_DIR)/1_synth.v,FLOORPLAN))
@@ -230,3 +235,6 @@ FORCE:
 # Release 1.1 ECO
 include eco.mk
 include monitor.mk
+
+# Release 1.2 power recovery
+include lp.mk

@@ -1,0 +1,7 @@
+# Release 1.2 flow settings, read after those of the release flow when RELEASE_LP is 1
+
+# Clock tree with the SRAM port gates beside the macros' clock pins
+STAGE_SCRIPT_4_1_cts = flow/lp/cts.tcl
+# Space between a macro's edge and the clock gate of its pin, past the macro's 5 um halo
+export CTS_MACRO_GATE_GAP = 6
+CTS_VARIABLES += CTS_MACRO_GATE_GAP
