@@ -63,3 +63,6 @@ layout-lp: lp-src
 
 lp-%: lp-src
 	@$(LP_MAKE) $*
+
+# Port traces of the 1.1 and 1.2 RTL on every bench run
+include trace.mk
