@@ -66,3 +66,6 @@ lp-%: lp-src
 
 # Port traces of the 1.1 and 1.2 RTL on every bench run
 include trace.mk
+
+# SRAM clock gating check and its bad case
+include gating.mk
