@@ -69,3 +69,14 @@ include trace.mk
 
 # SRAM clock gating check and its bad case
 include gating.mk
+
+# Slack of the clock gates' enables and of the SRAM read data, at the slow and the fast corner
+GATE_PATHS_LAYOUT ?= $(LP_FINAL).odb
+GATE_PATHS_DIR ?= $(LP_REPORTS_DIR)
+
+gate-paths-lp:
+	@for corner in ss ff; do \
+	    PATHS_LAYOUT=$(GATE_PATHS_LAYOUT) PATHS_CORNER=$$corner PATHS_REPORT=$(GATE_PATHS_DIR)/6_gate_paths_$$corner.txt \
+	        $(PNR) -log $(GATE_PATHS_DIR)/gate_paths_$$corner.log scripts/gate_paths.tcl | grep '^gate-paths:' || exit 1; \
+	    cat $(GATE_PATHS_DIR)/6_gate_paths_$$corner.txt; \
+	done
