@@ -46,6 +46,13 @@ set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Keep an earlier release's outline where DIE_SIZE gives it, in um
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+    lassign $::env(DIE_SIZE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
           $cell_area $macro_area $die_width $die_height]
 

@@ -5,3 +5,7 @@ STAGE_SCRIPT_4_1_cts = flow/lp/cts.tcl
 # Space between a macro's edge and the clock gate of its pin, past the macro's 5 um halo
 export CTS_MACRO_GATE_GAP = 6
 CTS_VARIABLES += CTS_MACRO_GATE_GAP
+
+# Outline of release 1.0, which the floorplan would otherwise size from this netlist's area
+export DIE_SIZE = 3077.40 2382.72
+FLOORPLAN_VARIABLES += DIE_SIZE
