@@ -2,23 +2,47 @@
 
 CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff \
     ci-eco-layout
+CI_LP_STEPS = ci-lp-function ci-lp-layout ci-lp-checks ci-lp-equiv ci-lp-trace ci-lp-gating
+CI_LOG_DIR = build/ci
 
-.PHONY: ci signoff $(CI_STEPS)
+.PHONY: ci ci-sequence signoff signoff-1v2 $(CI_STEPS) $(CI_LP_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
+# The release 1.2 steps run as a second sequence beside the others, with which they share only the
+# patched sources, made first. Their output is held in a log and printed once both are done.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
+	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.count
+	@$(MAKE) --no-print-directory eco-src lp-src || echo "ci: the patched sources could not be made"
+	@echo "ci: the release 1.2 steps run beside these, with their output in $(CI_LOG_DIR)/lp.log"
+	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_LP_STEPS)" CI_COUNT=$(CI_LOG_DIR)/lp.count \
+	    > $(CI_LOG_DIR)/lp.log 2>&1 & lp_sequence=$$!; \
+	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/release.count; \
+	wait $$lp_sequence; \
+	echo "ci: output of the release 1.2 steps"; cat $(CI_LOG_DIR)/lp.log; \
+	passed=0; failed=0; \
+	for sequence in release lp; do \
+	    if read sequence_passed sequence_failed < $(CI_LOG_DIR)/$$sequence.count; then \
+	        passed=$$((passed + sequence_passed)); failed=$$((failed + sequence_failed)); \
 	    else \
-	        failed=$$((failed + 1)); \
-	        echo "ci: $$step FAILED"; \
+	        failed=$$((failed + 1)); echo "ci: the $$sequence sequence left no count"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-sequence:
+	@passed=0; failed=0; \
+	for step in $(CI_SEQUENCE); do \
+	    echo "ci: $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_COUNT)
 
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_LAYOUT = $(RESULTS_DIR)/6_final.odb
@@ -46,6 +70,29 @@ ci-eco-layout: ci-layout
 	$(MAKE) --no-print-directory ECO_HOLD=1 equiv-eco monitor-words monitor-words-bad
 	$(SIGNOFF) run signoff/kenora_ec_eco.toml --only frozen,routing,parasitics,slack --out build/signoff_eco_ci
 
+# The same on the 1.2 RTL
+ci-lp-function: lp-function
+
+# The 1.2 layout through detailed routing, fill and the GDS, with its constraints and taps on the
+# placed layout
+ci-lp-layout: layout-lp
+	$(MAKE) --no-print-directory LP_HOLD=1 signoff-early-lp
+
+# Floorplan, clock, abutment, reset and scan-shift checks on the 1.2 layout and its RTL
+ci-lp-checks: layout-lp
+	$(MAKE) --no-print-directory -k LP_HOLD=1 check-floorplan-lp check-clocks-lp check-abutments-lp \
+	    reset-x-lp-rtl reset-x-lp scan-shift-lp
+
+# The 1.2 netlist proved equal to its RTL, and the proof seen failing on a changed netlist
+ci-lp-equiv: layout-lp
+	$(MAKE) --no-print-directory -k LP_HOLD=1 equiv-lp equiv-lp-bad
+
+# Port traces of 1.1 and 1.2 compared on every bench run, and SRAM clock pulses against accesses,
+# each also seen failing on a bad copy
+ci-lp-trace: trace-compare trace-compare-bad
+
+ci-lp-gating: check-gating check-gating-bad
+
 # Constraints and taps on the placed layout
 ci-early: signoff-early
 
@@ -72,13 +119,13 @@ ci-equiv: ci-layout
 # violations and slack on the routed layout, and the committed hand-off views equal to the
 # built ones; misses that signoff/pending lists leave it open
 ci-signoff: ci-layout
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff LP_HANDOFF=0
 	$(SIGNOFF) run signoff/kenora_ec.toml --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,rebuilt \
 	    --out build/signoff_layout
 
 # Whole sign-off from a clean checkout: the release layout, the command and the project's own checks,
 # then the ECO layout on it and the same for the ECO. Every part runs even after a failure, and the
-# target fails if any part failed.
+# target fails if any part failed. make handoff leaves the 1.2 views to make signoff-1v2 here.
 SIGNOFF_PARTS = handoff signoff-command check-clocks check-abutments check-floorplan signoff-reset-x signoff-scan-shift signoff-equiv
 
 .PHONY: $(SIGNOFF_PARTS)
@@ -87,13 +134,26 @@ signoff: layout
 	@failed=0; \
 	for part in $(SIGNOFF_PARTS) eco-layout; do \
 	    echo "signoff: $$part"; \
-	    $(MAKE) --no-print-directory $$part || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
+	    $(MAKE) --no-print-directory $$part LP_HANDOFF=0 || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
 	done; \
 	for part in $(ECO_SIGNOFF_PARTS); do \
 	    echo "signoff: $$part"; \
 	    $(MAKE) --no-print-directory $$part ECO_HOLD=1 || { failed=$$((failed + 1)); echo "signoff: $$part FAILED"; }; \
 	done; \
 	echo "signoff: $$failed parts failed"; \
+	test $$failed -eq 0
+
+# Release 1.2 from a clean checkout, in the same way. Its layout needs nothing of the other two, so
+# it is a run of its own, which keeps each run near an hour. Only one of them may run at a time,
+# for the memory that DRC takes. The gating check reads the workload activity of the whole run.
+signoff-1v2: layout-lp
+	@failed=0; \
+	for part in $(LP_SIGNOFF_PARTS); do \
+	    echo "signoff-1v2: $$part"; \
+	    $(MAKE) --no-print-directory $$part LP_HOLD=1 GATING_ACTIVITY=$(LP_SIGNOFF_DIR)/activity/activity.tcl \
+	        || { failed=$$((failed + 1)); echo "signoff-1v2: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v2: $$failed parts failed"; \
 	test $$failed -eq 0
 
 signoff-command:
