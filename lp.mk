@@ -80,3 +80,6 @@ gate-paths-lp:
 	        $(PNR) -log $(GATE_PATHS_DIR)/gate_paths_$$corner.log scripts/gate_paths.tcl | grep '^gate-paths:' || exit 1; \
 	    cat $(GATE_PATHS_DIR)/6_gate_paths_$$corner.txt; \
 	done
+
+# Checks, hand-off views and sign-off of the 1.2 layout
+include lp_checks.mk
