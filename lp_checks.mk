@@ -78,7 +78,8 @@ stops-lp: lp-src
 	    | tee $(LP_STOPS_OUTPUT) | grep --line-buffered -E '^STOP_EVENT|stops:|^BENCH'; \
 	status=$${PIPESTATUS[0]}; \
 	python3 scripts/stops_record.py --log $(LP_STOPS_OUTPUT) --seed $(STOPS_SEED) --status $$status \
-	    --netlist "release 1.2 RTL" --out $(LP_STOPS_RECORD)
+	    --netlist "release 1.2 RTL" --target stops-lp --design $(LP_DESIGN) --sources rtl tb model design.json eco lp \
+	    --title "Stop-and-restart record, release 1.2" --out $(LP_STOPS_RECORD)
 
 # Hand-off views
 # The release's hand-off rules with HANDOFF_FLOW on the 1.2 folder and FLOW_DIR left on the release.
