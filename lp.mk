@@ -83,3 +83,8 @@ gate-paths-lp:
 
 # Checks, hand-off views and sign-off of the 1.2 layout
 include lp_checks.mk
+
+# Picture of the 1.2 layout for its record
+lp-doc-image: lp-src
+	@$(LP_MAKE) $(LP_REPORTS_DIR)/6_final.png
+	STAGE_INPUT=$(LP_FINAL).def IMAGE_FILE=runs/power_1v2.png IMAGE_SIZE=640 $(IMAGE) flow/image.py

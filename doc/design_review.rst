@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
-requirements. Each row gives the failing case, its severity, the fix or the
+requirements, and R22 and R23 from the plan of release 1.2. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise.
@@ -186,3 +186,27 @@ otherwise.
        and service may begin with fewer than four samples while the path is
        disabled.
      - bench run ``config``, review case 5
+   * - R22
+     - The plan counted about one CE write a word, but the writer writes each
+       sample with a half-word mask. On the 17a workload the SRAM ports see
+       3.46 gated pulses a converter cycle (0.94 CE writes, 0.51 CE reads and
+       2 history accesses), so SRAM gating alone leaves 3.4 mW of SRAM clock
+       power and about 200.4 mW in all, with a 4 mW spread between two layouts
+       of one RTL.
+     - medium
+     - Release 1.2 also gates the lane delay line, 1,794 flops loaded once in
+       three cycles, behind two gates a lane. The SRAM clock pins spend
+       3.46 mW, and the sequential and combinational groups 9.8 mW less than
+       in release 1.1.
+     - sign-off ``power`` of the 1.2 layout by group and by unit against 1.1,
+       in the whole run of ``signoff/kenora_ec_lp.toml``
+       (``runs/power_1v2.rst``)
+   * - R23
+     - With a gate enable stuck high, the SRAM is clocked with ``csb`` high,
+       no port changes and every bench run passes. Its only sign is about
+       2.9 mW.
+     - low
+     - ``make check-gating`` compares the pulses at each SRAM clock pin in the
+       workload activity with the accesses of that port.
+     - ``make check-gating`` and its bad case ``make check-gating-bad`` (one
+       read gate's enable tied high), in CI and ``make signoff-1v2``

@@ -454,6 +454,16 @@ figures and the reference registers of the port budgets follow its clock
 arrivals and its rebuilt read port. Integrate release 1.1 with the views in
 ``handoff/eco1/``.
 
+Release 1.2 is a new layout of the 1.1 function, with the 1.0 outline, pins
+and grid. Its views come from ``make handoff-lp`` and are kept in
+``handoff/lp/`` by ``make handoff-views-lp``, with the same names. Its
+abstract has the pins and supplies of release 1.0 (``make lp-check-abstract``
+passes on it) with the obstructions and antenna areas of its own routing, and
+its timing models and constraints follow its own clock tree. Integrate
+release 1.2 with the views in ``handoff/lp/``. It stops the SRAM clocks in
+cycles without an access, which changes nothing at the ports, and takes
+about 190 mW on the 17a workload against 255 mW for release 1.1.
+
 .. list-table::
    :header-rows: 1
 

@@ -29,3 +29,7 @@ signoff_98327f9,2026-12-25,98327f9,signoff,103458,0.240,0.000,0.079,4,0,1056839,
 release_1.0,2026-12-25,8079f86,signoff,103458,0.240,0.000,0.079,4,0,1056839,signoff run --release from a clean clone after make layout and make handoff: SIGNOFF PASS (31 passed); a first release run without the hand-off views failed rebuilt only; runs/release_1.0.rst
 eco1,2026-12-25,c8d64c1,eco,103950,0.229,0.000,0.080,2,0,1061441,ECO of release 1.1 on the routed 1.0 database: 364 gates copied after 244 cone nets were proved equal to layout nets; 579 cells added, 87 removed, none moved or resized; whole sign-off of the ECO configuration SIGNOFF PASS (31 passed); runs/eco1.rst
 release_1.1,2026-12-26,0c3d9ee,signoff,103950,0.229,0.000,0.080,2,0,1061441,release 1.1: make signoff from a clean clone of c8d64c1 passed every part (SIGNOFF PASS kenora_ec 31 passed and kenora_ec-eco1 32 passed); signoff run --release of the ECO configuration on 0c3d9ee: SIGNOFF PASS (32 passed); runs/release_1.1.rst
+lp_one_line_gate,2026-12-26,b3c0865,signoff-power,,0.098,0.000,0.090,4,,,release 1.2 first layout: SRAM port gates and one gate on each lane's 39 delay line flops; power 189.2 mW; dsp_clk insertion 4.415 ns after the tree (sign and flag flops 800 um from the rest of their line); dropped; runs/power_1v2.rst
+lp_gate_copies,2026-12-26,b3c0865+,signoff-power,,0.274,0.000,0.091,,,,release 1.2 with the flow copying a gate for each far cluster of its flops (28 copies): power 187.9 mW; insertion 3.757 ns and skew 0.557 ns; equivalence proof undecided (copied gates without a partner); dropped
+lp_sign_gate,2026-12-26,2e28c87,signoff-power,,0.343,0.000,0.103,10,,,release 1.2 with a second RTL gate for each lane's sign and flag flops: power 191.2 mW; insertion 3.548 ns, skew 0.477 ns; proof passes; die 1.84 um narrower than release 1.0
+lp_final,2026-12-26,198939e,signoff,102530,0.391,0.000,0.031,9,0,1046949,release 1.2 layout with the 1.0 outline held: whole sign-off of signoff/kenora_ec_lp.toml passed every check but record (no rows yet); power 190.5 mW; insertion 3.532 ns, skew 0.478 ns; runs/power_1v2.rst
