@@ -27,3 +27,17 @@ kenora_ec-eco1,setup_slack_ns,0.228654
 kenora_ec-eco1,synth_cells,87167
 kenora_ec-eco1,timed_endpoints,65449
 kenora_ec-eco1,wire_length_um,4.89525e+06
+kenora_ec-lp,bench_samples_per_cnv_cycle,1
+kenora_ec-lp,cell_area_um2,1.04695e+06
+kenora_ec-lp,core_area_um2,7.10396e+06
+kenora_ec-lp,die_area_um2,7.33258e+06
+kenora_ec-lp,excepted_endpoints,844
+kenora_ec-lp,exceptions,28
+kenora_ec-lp,hold_slack_ns,0.030788
+kenora_ec-lp,max_delays_ns,49.435
+kenora_ec-lp,period_ns,9.435
+kenora_ec-lp,power_mw,190.51
+kenora_ec-lp,setup_slack_ns,0.391123
+kenora_ec-lp,synth_cells,85464
+kenora_ec-lp,timed_endpoints,65667
+kenora_ec-lp,wire_length_um,4.71209e+06
