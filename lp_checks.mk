@@ -117,4 +117,5 @@ signoff-lp: lp-src $(call lp_layout,gds)
 
 # Parts of make signoff-1v2 after layout-lp, which take the 1.2 layout as it left it
 LP_SIGNOFF_PARTS = handoff-lp signoff-lp check-clocks-lp check-abutments-lp check-floorplan-lp \
-    reset-x-lp-rtl reset-x-lp scan-shift-lp equiv-lp equiv-lp-bad stops-lp trace-compare check-gating
+    reset-x-lp-rtl reset-x-lp scan-shift-lp equiv-lp equiv-lp-bad stops-lp trace-compare trace-compare-bad \
+    check-gating check-gating-bad
