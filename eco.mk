@@ -9,6 +9,9 @@ ECO_CONFIG = signoff/kenora_ec_eco.toml
 ECO_DESIGN = $(ECO_SRC_DIR)/design.json
 ECO_CHECKS_DIR = build/signoff_eco_checks
 ECO_EQUIV_DIR = build/equiv_eco
+# Stamp of the patched RTL, which the ECO layout's synthesis rule names as its prerequisite, so it
+# is set before that rule is read
+ECO_RTL_STAMP = $(ECO_SRC_DIR)/rtl.md5
 
 # The release flow's stage rules follow FLOW_DIR, so a run with FLOW_DIR set to the ECO's folder
 # would rebuild that folder from synthesis. Stop such a run. The ECO targets below name the ECO's
@@ -43,7 +46,6 @@ endif
 # change of the testbench or the model alone does not start the ECO's synthesis again.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_INPUTS = $(ECO_PATCHES) design.json $(sort $(shell find rtl model tb -type f)) scripts/rebase_design.py
-ECO_RTL_STAMP = $(ECO_SRC_DIR)/rtl.md5
 
 eco-src: $(ECO_SRC_DIR)/inputs.md5
 
