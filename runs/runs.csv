@@ -33,3 +33,4 @@ lp_one_line_gate,2026-12-26,b3c0865,signoff-power,,0.098,0.000,0.090,4,,,release
 lp_gate_copies,2026-12-26,b3c0865+,signoff-power,,0.274,0.000,0.091,,,,release 1.2 with the flow copying a gate for each far cluster of its flops (28 copies): power 187.9 mW; insertion 3.757 ns and skew 0.557 ns; equivalence proof undecided (copied gates without a partner); dropped
 lp_sign_gate,2026-12-26,2e28c87,signoff-power,,0.343,0.000,0.103,10,,,release 1.2 with a second RTL gate for each lane's sign and flag flops: power 191.2 mW; insertion 3.548 ns, skew 0.477 ns; proof passes; die 1.84 um narrower than release 1.0
 lp_final,2026-12-26,198939e,signoff,102530,0.391,0.000,0.031,9,0,1046949,release 1.2 layout with the 1.0 outline held: whole sign-off of signoff/kenora_ec_lp.toml passed every check but record (no rows yet); power 190.5 mW; insertion 3.532 ns, skew 0.478 ns; runs/power_1v2.rst
+release_1.2,2026-12-26,1a7a5ee,signoff,102530,0.391,0.000,0.031,9,0,1046949,release 1.2: make signoff-1v2 from a clean clone passed every part (SIGNOFF PASS kenora_ec-lp 31 passed; power 190.51 mW); signoff run --release in that clone: SIGNOFF PASS (31 passed); make signoff from a clean clone rebuilt and signed off 1.0 and 1.1 (0 parts failed); runs/release_1.2.rst

@@ -16,60 +16,87 @@ and east, and the keep-out at the south-east corner.
 
 ## Status
 
-This is release 1.1, commit 0c3d9ee. It adds the `RESIDUAL_PEAK` and
-`CLIP_COUNT` words to the dsp read space and reads version 2 in `ID`
-([doc/interface.rst](doc/interface.rst)). The change is an ECO on the routed
+This is release 1.2, commit 1a7a5ee. It is a new full layout of the release
+1.1 function that takes 190.5 mW on the 17a workload against 255.5 mW for
+release 1.1 and the target of 200 mW (estimates, see below). A clock gate
+stands in front of each SRAM port clock, enabled by the port's registered
+select, and two gates on each lane's delay line stop the clock of its 1,794
+flops in the two cycles of three when it does not shift. Every port keeps its
+1.1 value in every cycle. The change is held as a patch,
+[lp/rtl.patch](lp/rtl.patch), which `make lp-src` applies after the ECO's
+patches to a copy in `build/lp/src`. That keeps the RTL of releases 1.0 and
+1.1 in the tree as released, so both still build and sign off from this
+repository, and it shows the power change on its own. The 1.2 layout is the
+release flow run with [flow/lp/settings.mk](flow/lp/settings.mk) in its own
+folder (`make layout-lp`), with the 1.0 outline, pins and macro places. Its
+sign-off configuration is `signoff/kenora_ec_lp.toml`, with the same locked
+limits and a goal of `power_mw` at most 200. The changes, their measured
+savings and the attempts that were dropped are in
+[runs/power_1v2.rst](runs/power_1v2.rst), and the verdicts, the hand-off views
+with their checksums and what stays open in
+[runs/release_1.2.rst](runs/release_1.2.rst).
+
+Release 1.1, commit 0c3d9ee, adds the `RESIDUAL_PEAK` and `CLIP_COUNT` words
+to the dsp read space and reads version 2 in `ID`
+([doc/interface.rst](doc/interface.rst)). It is an ECO on the routed
 database of release 1.0: the RTL, model and testbench changes are patches in
 [eco/](eco/), and `make eco-layout` applies the layout change to the 1.0
-database with every start cell held in place. The released RTL, constraints
-and flow are unchanged, so `make layout` still rebuilds the 1.0 database and
-`signoff/kenora_ec.toml` still signs it off. The ECO has its own sign-off
-configuration, `signoff/kenora_ec_eco.toml`, with the same locked limits.
-Both are signed off. The verdicts, the hand-off views with their checksums
-and what stays open are in [runs/release_1.1.rst](runs/release_1.1.rst), and
-the ECO's steps and figures in [runs/eco1.rst](runs/eco1.rst).
-
+database with every start cell held in place
+([runs/release_1.1.rst](runs/release_1.1.rst), [runs/eco1.rst](runs/eco1.rst)).
 Release 1.0 is commit 8079f86 ([runs/release_1.0.rst](runs/release_1.0.rst)).
-Its figures below come from `make signoff` run from a clean clone of commit
-98327f9, whose design and flow equal those of release 1.0. The release 1.1
-figures come from `make signoff` run from a clean clone of commit
-c8d64c1, which built the 1.0 layout, the ECO on it and the hand-off
-views of both, and ran both sign-off configurations in full and the project's
-checks on both layouts. The SRAM macros have typical timing and power views
-only, so every timing, power and IR figure that involves an SRAM is an
+The released RTL, constraints and flow are unchanged, so `make layout` still
+rebuilds the 1.0 database and `make eco-layout` the 1.1 one, and their
+configurations still sign them off. One make rule of the ECO layout had lost
+its prerequisite in the 1.1 release commit, so `make signoff` from a clean
+clone of it stopped at the ECO layout. Commit 1a7a5ee mends that rule, and
+the floorplan takes a fixed outline for release 1.2 only; the 1.0 and 1.1
+databases rebuild byte for byte.
+
+The release 1.0 figures below come from `make signoff` run from a clean clone
+of commit 98327f9, whose design and flow equal those of release 1.0, and the
+release 1.1 figures from `make signoff` run from a clean clone of commit
+c8d64c1. The release 1.2 figures come from `make signoff-1v2` run from a
+clean clone of commit 1a7a5ee, which built the 1.2 layout and its hand-off
+views and ran its sign-off configuration in full and the project's checks on
+it. `make signoff` from a clean clone of commit 1a7a5ee rebuilt and signed off
+releases 1.0 and 1.1 again. The SRAM macros have typical timing and power
+views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Source |
-| --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | `make check-clocks`, `make check-clocks-eco` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | `make stops`, [runs/stops.rst](runs/stops.rst) |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | sign-off `ir`, estimate |
-| Power, 17a workload |  | 255 mW | 256 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | `make reset-x`, `make reset-x-eco` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 | sign-off `frozen`, `goals` |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Source |
+| --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | `make check-gating` |
 
-Global routing ends 4 tracks over the adjusted capacity, 8 after the repairs
-that follow it (see below). The worst paths of each clock are in
+Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
+after the repairs that follow it, and that of the 1.2 layout 9 tracks (see
+below). The worst paths of each clock are in
 [runs/timing_paths.rst](runs/timing_paths.rst).
 
 ## What is closed and what is open
@@ -87,6 +114,12 @@ the peak's answer edge and the count's limit (`make monitor-words`). The ECO
 added 579 cells and moved none of the 1.0 layout
 ([runs/eco1.rst](runs/eco1.rst)).
 
+Release 1.2 closes the power target: 190.5 mW against 200 mW, with every
+limit and target of release 1.1 still met. The port traces of the 1.1 and 1.2
+RTL are equal on every bench run (`make trace-compare`), and each SRAM clock
+pin pulses only in the cycles that its port is accessed (`make check-gating`,
+review R23). Both checks are seen to fail on a bad copy.
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -100,12 +133,14 @@ Three misses of the layout of commit 408c76c are now closed:
 
 Open:
 
-- Global routing ends 4 tracks over its adjusted capacity, beside the
-  address pins on the east edge of the array's south-east SRAM and at the
-  mouth of the pass to the history SRAM. Lowering met2's reserve took it
-  from 56, and three more attempts did not reach zero
-  ([runs/grt_pass.rst](runs/grt_pass.rst)). Every such edge has free real
-  tracks, and the router finishes with no violation.
+- Global routing of the 1.0 layout ends 4 tracks over its adjusted
+  capacity, beside the address pins on the east edge of the array's
+  south-east SRAM and at the mouth of the pass to the history SRAM. Lowering
+  met2's reserve took it from 56, and three more attempts did not reach zero
+  ([runs/grt_pass.rst](runs/grt_pass.rst)). The 1.2 layout ends 9 tracks
+  over, mostly where the first channel between the array's rows meets its
+  first column channel. Every such edge has free real tracks, and the router
+  finishes with no violation on both.
 - The equivalence proof gives no answer on a gate swapped deep in the
   interpolator's datapath, so such a fault fails `make equiv` without being
   named (signoff/pending, `equiv-bad-datapath`).
@@ -117,7 +152,16 @@ Open:
   the stops run on the netlists too, with other random events.
 - The dsp_clk insertion delay depends on the tree builder's balancing: the
   same settings gave 3.151 ns on a placement that differed in a few padded
-  cells. The flow repeats exactly with the same files and thread count.
+  cells. The flow repeats exactly with the same files and thread count. On
+  the 1.2 layout it is 3.532 ns against the limit of 4.0 ns, and the skew
+  0.478 ns against 0.6 ns, up from 0.369 ns in release 1.1.
+- The 1.2 layout keeps 0.031 ns of hold slack at the fast corner, on the
+  `tx_data` input to the CE writer's queue, and 0.056 ns of removal slack,
+  against 0.080 and 0.086 ns in release 1.1. Both are met at sign-off.
+- SRAM gating alone was not laid out, so its share of the saving is read
+  from the 1.2 run's instance report. No power figure was made for ADSL2+,
+  and the sign-off's activity leaves out glitch power
+  ([runs/power_1v2.rst](runs/power_1v2.rst)).
 - To keep the 14 dsp_clk chains within one flop of each other, the ECO
   stitched some new flops into chains up to 1.5 mm away rather than into
   the chain beside them, and the long scan wires took buffers
@@ -126,7 +170,9 @@ Open:
   gates in all), because the resynthesized mux shares few nets with the
   released one.
 - The stop-and-restart record was not written again for release 1.1. The
-  bench's stops runs pass on the patched RTL.
+  bench's stops runs pass on the patched RTL, and the record of the 1.2 RTL,
+  whose ports equal those of 1.1 on every bench run, is
+  [runs/stops_1v2.rst](runs/stops_1v2.rst).
 
 ## Using the repository
 
@@ -135,8 +181,8 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff` | the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts |
-| `make handoff`, `make handoff-views` | the hand-off views of both layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/` |
+| `make signoff` | the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; `make signoff-1v2` does the same for release 1.2 |
+| `make handoff`, `make handoff-views` | the hand-off views of all three layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
@@ -145,6 +191,11 @@ Open:
 | `make eco-function`, `make signoff-eco`, `make handoff-eco`, `make handoff-views-eco` | the ECO configuration's function checks, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/eco1/` |
 | `make check-clocks-eco`, `make check-floorplan-eco`, `make check-abutments-eco`, `make scan-shift-eco`, `make reset-x-eco`, `make equiv-eco` | the project's checks on the ECO layout, and the proof of its netlist against the patched RTL |
 | `make monitor-words` | the proofs of the peak's answer edge and the count's limit on the patched `dsp_regs` |
+| `make lp-src`, `make layout-lp` | the sources of release 1.2 in `build/lp/src`, and its layout to the merged GDS in `build/lp/flow`, about 3 minutes on 8 threads |
+| `make signoff-1v2` | the 1.2 layout, its hand-off views, its sign-off configuration in full, the project's checks on it, the trace comparison and the gating check |
+| `make lp-function`, `make signoff-lp`, `make handoff-lp`, `make handoff-views-lp` | the 1.2 configuration's function checks, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/lp/` |
+| `make check-clocks-lp`, `make check-floorplan-lp`, `make check-abutments-lp`, `make scan-shift-lp`, `make reset-x-lp`, `make equiv-lp`, `make stops-lp` | the project's checks on the 1.2 layout, the proof of its netlist against its RTL, and its stop-and-restart record |
+| `make trace-compare`, `make check-gating`, `make gate-paths-lp` | the port traces of the 1.1 and 1.2 RTL on every bench run, the SRAM clock pulses against the port accesses in the workload activity, and the slack of the gate enables and SRAM read data |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
@@ -160,10 +211,14 @@ patches and runs the ECO configuration's lock, design, bench, coverage and
 mutants checks on the patched RTL, builds the ECO on the routed 1.0 layout,
 runs the project's checks on the ECO layout, proves its netlist equal to the
 patched RTL and the monitor words' rules, and runs the ECO configuration's
-frozen, routing, parasitics and slack checks on it. Each of the project's own
-checks is also run once on a bad input. Dry runs from clean clones of
-commits c8d64c1 and 0c3d9ee took 35 and 38 minutes, each on a machine that
-ran a whole sign-off at the same time.
+frozen, routing, parasitics and slack checks on it. For release 1.2, in a
+second sequence beside the first, it runs the 1.2 configuration's lock,
+design, bench, coverage and mutants checks, builds the 1.2 layout to GDS with
+the early sign-off on its placement, runs the project's checks and the proof
+on that layout, and runs the trace comparison and the gating check. Each of
+the project's own checks is also run once on a bad input. A dry run of
+`.ci/run` from a clean clone of commit 4a6465e, with an empty HOME, passed 16
+of 16 steps in 46 minutes, while two whole sign-off runs shared the machine.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -178,5 +233,6 @@ listed in [tools/README.rst](tools/README.rst).
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, and in `handoff/eco1/` those of the ECO layout
+- [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, and in `handoff/lp/` those of the 1.2 layout
 - [runs/](runs/): the table of runs and the records of the runs that decided something
