@@ -93,19 +93,22 @@ Goal items::
 
 The figures of both whole runs of the 1.2 configuration equal those of the
 working tree's run: power 190.51 mW (clock 34.82, sequential 52.84,
-combinational 49.39, macro 53.46 mW), setup slack +0.391 ns, hold slack
-+0.031 ns, 102,530 placed cells. The mutants check caught 30 of 30 and 20 of
-20 control mutants, coverage is 99.17% of lines and 98.43% of branches. As
-in the earlier releases, the notes of the run say what its checks left out:
-the SRAMs are black boxes to DRC and LVS, density was not checked, the SRAM
-timing and power rest on
-the typical views only, glitch power is left out of the workload's activity,
-and 2,020 of 41,931 compare points of the rtl check rest on 20,000 random
-cycles in place of a proof.
+combinational 49.39, macro 53.46 mW), setup slack +0.391 ns, hold slack +0.031
+ns, 102,530 placed cells. The mutants check caught 30 of 30 and 20 of 20
+control mutants, coverage is 99.17% of lines and 98.43% of branches. As in the
+earlier releases, the notes of the run say what its checks left out: the SRAMs
+are black boxes to DRC and LVS, density was not checked, the SRAM timing and
+power rest on the typical views only, glitch power is left out of the
+workload's activity, and 2,020 of 41,931 compare points of the rtl check rest
+on 20,000 random cycles in place of a proof.
 
-Project checks on the 1.2 layout in ``make signoff-1v2``::
+Project checks on the 1.2 layout in ``make signoff-1v2`` (the reset check on
+the RTL, then on the final netlist)::
 
-    CHECK-ABSTRACT PASS (195 pins on their documented edges, 79 met5 shapes of each supply at the west and east edges)
+    check-abstract: PASS pin sides                    every pin on its documented edge
+    check-abstract: PASS supply vccd1                 POWER, 79 shapes on met5 at the west and east edges
+    check-abstract: PASS supply vssd1                 GROUND, 79 shapes on met5 at the west and east edges
+    CHECK-ABSTRACT PASS
     check-clocks: func   dsp_clk  ss  insertion  3.532 ns (limit 4.0), skew  0.478 ns (limit 0.6) ok
     check-clocks: func   cnv_clk  ss  insertion  1.607 ns (limit 4.5), skew  0.138 ns (limit 0.7) ok
     check-clocks: func   hclk     ss  insertion  0.991 ns (limit 5.0), skew  0.035 ns (limit 0.7) ok
@@ -114,7 +117,8 @@ Project checks on the 1.2 layout in ``make signoff-1v2``::
     PASS  utilization                        54.9% of the core less the keep-out, 55% set
     PASS  keep-out routing blockages         met1 to met5
     PASS  chains balanced on dsp_clk         938 to 939 flops
-    RESET-X PASS: 8 control outputs known after reset in 8 seeds      (RTL and final netlist)
+    RESET-X PASS: 8 control outputs known after reset in 8 seeds
+    RESET-X PASS: 8 control outputs known after reset in 8 seeds
     SCAN-SHIFT PASS: 16 chains, 13685 flops, every bit shifted through unchanged
     EQUIV PASS: 6_final equals the RTL in functional mode
     PASS: the proof found the swapped gate _082369_
