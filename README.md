@@ -217,8 +217,8 @@ design, bench, coverage and mutants checks, builds the 1.2 layout to GDS with
 the early sign-off on its placement, runs the project's checks and the proof
 on that layout, and runs the trace comparison and the gating check. Each of
 the project's own checks is also run once on a bad input. A dry run of
-`.ci/run` from a clean clone of commit 4a6465e, with an empty HOME, passed 16
-of 16 steps in 46 minutes, while two whole sign-off runs shared the machine.
+`.ci/run` from a clean clone of commit 2af66cf, with an empty HOME, passed 16
+of 16 steps in 36 minutes, the two sequences side by side.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
