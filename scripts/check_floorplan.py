@@ -118,6 +118,12 @@ def main():
     parser.add_argument("--chains", required=True, help="SCAN_CHAINS: clock and count pairs")
     parser.add_argument("--max-layer", required=True, help="MAX_ROUTING_LAYER")
     parser.add_argument("--tolerance", type=float, default=1.5, help="utilization tolerance in points")
+    parser.add_argument("--die", help="DIE_SIZE: width and height in um, where the release fixes its outline")
+    parser.add_argument("--history-place", choices=("east", "south-west"), default="east",
+                        help="the history SRAM in the east strip, or at the west end of the south strip")
+    parser.add_argument("--history-orient", choices=("R0", "MX"), default="R0", help="MACRO_HISTORY_ORIENT")
+    parser.add_argument("--corner-pass", help="PLACE_CORNER_PASS: width and height in um of the pass at the "
+                        "CE array's south-east corner, which the history SRAM must keep clear of")
     args = parser.parse_args()
 
     failures = []
@@ -153,6 +159,12 @@ def main():
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     keep_out = (die[2] - keep_width, die[1], die[2], die[1] + keep_height)
+
+    # Outline
+    if args.die:
+        die_width, die_height = (float(value) for value in args.die.split())
+        check("outline", abs(width - die_width) < 0.005 and abs(height - die_height) < 0.005,
+              "%.2f x %.2f um (%.0f um2), %.2f x %.2f um set" % (width, height, width * height, die_width, die_height))
 
     # Keep-out
     check("keep-out placement blockage", any(covers(box, keep_out) for box in placed["blockages"]["placement"]),
@@ -215,8 +227,12 @@ def main():
     # Macros
     check("SRAM count", len(ce) == 9 and len(history) == 1 and len(macros) == 10,
           "%d CE, %d history, %d in all" % (len(ce), len(history), len(macros)))
-    wrong = [name for name, item in macros.items() if item["orient"] != "N" or item["status"] not in ("FIXED", "FIRM")]
-    check("SRAM orientation", not wrong, "all R0 and fixed" if not wrong else "wrong: " + " ".join(wrong))
+    # DEF writes MX as FS
+    history_orient = {"R0": "N", "MX": "FS"}[args.history_orient]
+    wrong = [name for name, item in macros.items()
+             if item["orient"] != (history_orient if name in history else "N") or item["status"] not in ("FIXED", "FIRM")]
+    orient_detail = "all R0" if args.history_orient == "R0" else "CE R0, history MX"
+    check("SRAM orientation", not wrong, orient_detail + " and fixed" if not wrong else "wrong: " + " ".join(wrong))
     boxes = {name: (item["x"], item["y"], item["x"] + macro_width, item["y"] + macro_height) for name, item in macros.items()}
     clash = [(a, b) for a in boxes for b in boxes if a < b and overlaps(
         (boxes[a][0] - args.channel / 2, boxes[a][1] - args.channel / 2, boxes[a][2] + args.channel / 2,
@@ -231,8 +247,24 @@ def main():
               else "columns %s, rows %s" % (xs, ys))
     for name, item in history.items():
         box = boxes[name]
-        check("history SRAM", box[0] >= ce_right + args.channel and box[1] >= keep_out[3],
-              "%s in the east strip at (%.0f, %.0f)" % (name, box[0], box[1]))
+        if args.history_place == "east":
+            check("history SRAM", box[0] >= ce_right + args.channel and box[1] >= keep_out[3],
+                  "%s in the east strip at (%.0f, %.0f)" % (name, box[0], box[1]))
+            continue
+        # Under the array and west of the keep-out, each a channel away, at the die's west end
+        west_end = box[0] < die[0] + 0.1 * width
+        under = ce_bottom - box[3]
+        beside = keep_out[0] - box[2]
+        check("history SRAM", west_end and under >= args.channel and beside >= args.channel,
+              "%s at (%.0f, %.0f), %s, %.0f um below the array, %.0f um west of the keep-out" % (
+                  name, box[0], box[1], "at the west end" if west_end else "not at the west end", under, beside))
+        if args.corner_pass:
+            pass_width, pass_height = (float(value) for value in args.corner_pass.split())
+            corner_pass = (ce_right - pass_width, ce_bottom - pass_height, ce_right + args.channel, ce_bottom)
+            grown = (box[0] - args.channel, box[1] - args.channel, box[2] + args.channel, box[3] + args.channel)
+            check("pass at the array's corner", not overlaps(grown, corner_pass),
+                  "(%.0f, %.0f) to (%.0f, %.0f), %s" % (corner_pass + (
+                      "narrowed by %s" % name if overlaps(grown, corner_pass) else "clear of the history SRAM",)))
 
     # SRAM read data, whose pins drive at most 27.6 fF
     dout = {}
@@ -246,7 +278,10 @@ def main():
         sources = [(inst, pin) for inst, pin in members if pin in dout and inst in macros]
         for inst, pin in sources:
             x = macros[inst]["x"] + dout[pin][0]
-            y = macros[inst]["y"] + dout[pin][1]
+            if macros[inst]["orient"] == "FS":
+                y = macros[inst]["y"] + macro_height - dout[pin][1]
+            else:
+                y = macros[inst]["y"] + dout[pin][1]
             for load, _pin in members:
                 item = placed["components"].get(load)
                 if load != inst and item and abs(item["x"] - x) + abs(item["y"] - y) > 100:
