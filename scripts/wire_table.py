@@ -399,6 +399,8 @@ def spanning_edges(points):
             better = (closer < distance) & ~joined
             distance[better] = closer[better]
             parent[better] = nearest
+    if not first:
+        raise InputError("no net of the placed DEF has two pins")
     first = np.array(first)
     second = np.array(second)
     return {"x1": first[:, 0], "y1": first[:, 1], "x2": second[:, 0], "y2": second[:, 1]}
@@ -486,7 +488,8 @@ def find_regions(layout, macros, closed_routing, ce_pattern, history_pattern, ea
                 region(f"{label(name)} {side}, to the die edge", "channel",
                        [stretch_to_die(region_box, side, die)], along, gap)
             else:
-                region(f"{label(name)} {side}, to {label(target)}", "channel", [region_box], along)
+                kind = "band" if target == "the CE array" else "channel"
+                region(f"{label(name)} {side}, {kind} to {label(target)}", "channel", [region_box], along)
 
     # The pass at the array's south-east corner, to the nearest obstacle south-east of it
     corner = (array_box[2], array_box[1])
@@ -611,10 +614,10 @@ class Cuts:
         if closed.any() and opens:
             best = np.full(closed.sum(), np.inf)
             for open_low, open_high in opens:
-                below = low[closed] - open_high
-                above = open_low - high[closed]
-                distance = np.maximum(np.maximum(below, above), 0)
-                point = np.where(below > 0, open_high - POINT, open_low + POINT)
+                beyond = low[closed] - open_high
+                before = open_low - high[closed]
+                distance = np.maximum(np.maximum(beyond, before), 0)
+                point = np.where(beyond > 0, open_high - POINT, open_low + POINT)
                 update = distance < best
                 best[update] = distance[update]
                 chosen = nearest[closed]
