@@ -786,7 +786,7 @@ def list_table(header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
+            lines.append((("   * - " if index == 0 else "     - ") + str(cell)).rstrip())
     return "\n".join(lines) + "\n"
 
 
