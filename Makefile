@@ -10,6 +10,11 @@ include flow/settings.mk
 ifeq ($(RELEASE_LP),1)
 include flow/lp/settings.mk
 endif
+# Release 1.3 builds with the settings of release 1.2 and its own on top
+ifeq ($(RELEASE_COMPACT),1)
+include flow/lp/settings.mk
+include flow/compact/settings.mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow
@@ -238,3 +243,9 @@ include monitor.mk
 
 # Release 1.2 power recovery
 include lp.mk
+
+# Release 1.3 area recovery
+include compact.mk
+
+# Wire table of the channels and passes
+include wire_table.mk
