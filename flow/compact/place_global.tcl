@@ -97,6 +97,32 @@ set east_channel [list [expr {$array_x2 + $strip}] $array_y1 [expr {$array_x2 + 
                       [$core yMax]]
 [odb::dbBlockage_create $block {*}$east_channel] setSoft
 
+# Keep a channel PLACE_SOUTH_CHANNEL deep along the array's south edge free of logic but for the
+# load strip. The rest of the band between the array and the history SRAM is placeable.
+set array_x1 [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $::env(MACRO_CE_PATTERN) [$inst getName]]} {
+        set array_x1 [expr {min($array_x1, [[$inst getBBox] xMin])}]
+    }
+}
+if {$::env(PLACE_SOUTH_CHANNEL) > 0} {
+    set south_channel [list $array_x1 [expr {$array_y1 - int($::env(PLACE_SOUTH_CHANNEL) * $dbu)}] $array_x2 \
+                           [expr {$array_y1 - $strip}]]
+    [odb::dbBlockage_create $block {*}$south_channel] setSoft
+}
+
+# Keep a channel PLACE_HISTORY_EAST_CHANNEL wide along the history SRAM's east edge, where its read
+# port's address and select pins are, free of logic.
+if {$::env(PLACE_HISTORY_EAST_CHANNEL) > 0} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $::env(MACRO_HISTORY_PATTERN) [$inst getName]]} {
+            set box [$inst getBBox]
+            [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+                 [expr {[$box xMax] + int($::env(PLACE_HISTORY_EAST_CHANNEL) * $dbu)}] [$box yMax]] setSoft
+        }
+    }
+}
+
 # The pass: PLACE_CORNER_PASS gives its width west of the array's east edge and its height below
 # the array's south edge, and it reaches east across the array's east channel.
 lassign $::env(PLACE_CORNER_PASS) pass_width pass_height

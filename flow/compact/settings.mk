@@ -37,11 +37,16 @@ export PLACE_CORNER_PASS = 120 200
 export PLACE_EDGE_BLOCKED_GAP = 100
 # Channel along the array's east edge, kept free of logic but for the load strip
 export PLACE_EAST_CHANNEL = 70
-PLACE_VARIABLES += PLACE_CORNER_PASS PLACE_EDGE_BLOCKED_GAP PLACE_EAST_CHANNEL
+# Channel along the array's south edge, above the placeable band
+export PLACE_SOUTH_CHANNEL = 60
+# Channel along the history SRAM's east edge
+export PLACE_HISTORY_EAST_CHANNEL = 0
+PLACE_VARIABLES += PLACE_CORNER_PASS PLACE_EDGE_BLOCKED_GAP PLACE_EAST_CHANNEL PLACE_SOUTH_CHANNEL \
+    PLACE_HISTORY_EAST_CHANNEL
 # Regions behind the pins for the register port and the converter side of the converter link
-export PLACE_UNIT_REGIONS = u_ahb_regs.* ahb_* 100 440 \
+export PLACE_UNIT_REGIONS = u_ahb_regs.* ahb_* 80 440 \
     {u_cnv_link.adc_* u_cnv_link.dac_* u_cnv_link.cnv_* u_cnv_link.tx_rd_* u_cnv_link.rx_wr_* \
-     u_cnv_link.g_to_cnv.* u_cnv_link.u_*_to_cnv.*} {adc_* dac_*} 160 400
+     u_cnv_link.g_to_cnv.* u_cnv_link.u_*_to_cnv.*} {adc_* dac_*} 60 240
 # The configuration registers in the band's east end, beside the echo core and the CE reader
-export PLACE_UNIT_BOXES = u_dsp_regs.* 1500 500 2080 690
+export PLACE_UNIT_BOXES = u_dsp_regs.* 1650 500 1950 630
 PLACE_VARIABLES += PLACE_UNIT_REGIONS PLACE_UNIT_BOXES
