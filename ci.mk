@@ -3,22 +3,23 @@
 CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff \
     ci-eco-layout
 CI_LP_STEPS = ci-lp-function ci-lp-layout ci-lp-checks ci-lp-equiv ci-lp-trace ci-lp-gating
+CI_COMPACT_STEPS = ci-compact-layout ci-compact-function ci-compact-checks ci-compact-equiv
 CI_LOG_DIR = build/ci
 
-.PHONY: ci ci-sequence signoff signoff-1v2 $(CI_STEPS) $(CI_LP_STEPS)
+.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 $(CI_STEPS) $(CI_LP_STEPS) $(CI_COMPACT_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
-# The release 1.2 steps run as a second sequence beside the others, with which they share only the
-# patched sources, made first. Their output is held in a log and printed once both are done.
+# The release 1.2 and 1.3 steps run as a second sequence beside the others, with which they share
+# only the patched sources, made first. Their output is held in a log and printed once both are done.
 ci:
 	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.count
 	@$(MAKE) --no-print-directory eco-src lp-src || echo "ci: the patched sources could not be made"
-	@echo "ci: the release 1.2 steps run beside these, with their output in $(CI_LOG_DIR)/lp.log"
-	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_LP_STEPS)" CI_COUNT=$(CI_LOG_DIR)/lp.count \
-	    > $(CI_LOG_DIR)/lp.log 2>&1 & lp_sequence=$$!; \
+	@echo "ci: the release 1.2 and 1.3 steps run beside these, with their output in $(CI_LOG_DIR)/lp.log"
+	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_LP_STEPS) $(CI_COMPACT_STEPS)" \
+	    CI_COUNT=$(CI_LOG_DIR)/lp.count > $(CI_LOG_DIR)/lp.log 2>&1 & lp_sequence=$$!; \
 	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/release.count; \
 	wait $$lp_sequence; \
-	echo "ci: output of the release 1.2 steps"; cat $(CI_LOG_DIR)/lp.log; \
+	echo "ci: output of the release 1.2 and 1.3 steps"; cat $(CI_LOG_DIR)/lp.log; \
 	passed=0; failed=0; \
 	for sequence in release lp; do \
 	    if read sequence_passed sequence_failed < $(CI_LOG_DIR)/$$sequence.count; then \
@@ -93,6 +94,26 @@ ci-lp-trace: trace-compare trace-compare-bad
 
 ci-lp-gating: check-gating check-gating-bad
 
+# The 1.3 layout through detailed routing, fill and the GDS, with its constraints and taps on the
+# placed layout
+ci-compact-layout: layout-compact
+	$(MAKE) --no-print-directory COMPACT_HOLD=1 signoff-early-compact
+
+# Lock, design list, bench, gate simulation, coverage and mutants of the 1.3 configuration, whose
+# gate simulation reads the 1.3 netlists
+ci-compact-function: layout-compact
+	$(MAKE) --no-print-directory COMPACT_HOLD=1 compact-function
+
+# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.3 layout. The
+# reset check on the RTL is that of release 1.2, which ci-lp-checks runs.
+ci-compact-checks: layout-compact
+	$(MAKE) --no-print-directory -k COMPACT_HOLD=1 check-floorplan-compact check-floorplan-compact-bad \
+	    check-clocks-compact check-abutments-compact reset-x-compact scan-shift-compact
+
+# The 1.3 netlist proved equal to the 1.2 RTL, and the proof seen failing on a changed netlist
+ci-compact-equiv: layout-compact
+	$(MAKE) --no-print-directory -k COMPACT_HOLD=1 equiv-compact equiv-compact-bad
+
 # Constraints and taps on the placed layout
 ci-early: signoff-early
 
@@ -154,6 +175,19 @@ signoff-1v2: layout-lp
 	        || { failed=$$((failed + 1)); echo "signoff-1v2: $$part FAILED"; }; \
 	done; \
 	echo "signoff-1v2: $$failed parts failed"; \
+	test $$failed -eq 0
+
+# Release 1.3 from a clean checkout, in the same way, as a run of its own. Its gating check reads
+# the workload activity of the whole run.
+signoff-1v3: layout-compact
+	@failed=0; \
+	for part in $(COMPACT_SIGNOFF_PARTS); do \
+	    echo "signoff-1v3: $$part"; \
+	    $(MAKE) --no-print-directory $$part COMPACT_HOLD=1 \
+	        COMPACT_GATING_ACTIVITY=$(COMPACT_SIGNOFF_DIR)/activity/activity.tcl \
+	        || { failed=$$((failed + 1)); echo "signoff-1v3: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v3: $$failed parts failed"; \
 	test $$failed -eq 0
 
 signoff-command:
