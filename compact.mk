@@ -10,7 +10,7 @@ COMPACT_REPORTS_DIR = $(COMPACT_FLOW_DIR)/reports
 COMPACT_FINAL = $(COMPACT_RESULTS_DIR)/6_final
 COMPACT_CONFIG = signoff/kenora_ec_compact.toml
 
-.PHONY: layout-compact
+.PHONY: layout-compact layout-image-compact
 
 # The release flow's targets with the 1.3 settings, the 1.2 sources and the 1.3 folder
 COMPACT_MAKE = $(MAKE) --no-print-directory RELEASE_COMPACT=1 FLOW_DIR=$(COMPACT_FLOW_DIR) RTL_FILES="$(LP_RTL_FILES)"
@@ -24,3 +24,8 @@ compact-%: lp-src
 
 # Checks, hand-off views and sign-off of the 1.3 layout
 include compact_checks.mk
+
+# Picture of the 1.3 placement for the README and its record
+layout-image-compact: lp-src
+	@$(COMPACT_MAKE) $(COMPACT_REPORTS_DIR)/3_place.png
+	STAGE_INPUT=$(COMPACT_RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout_1v3.png IMAGE_SIZE=640 $(IMAGE) flow/image.py

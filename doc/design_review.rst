@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
-requirements, and R22 and R23 from the plan of release 1.2. Each row gives the failing case, its severity, the fix or the
+requirements, R22 and R23 from the plan of release 1.2, and R24 to R28 from
+the plan of release 1.3. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise.
@@ -210,3 +211,70 @@ otherwise.
        workload activity with the accesses of that port.
      - ``make check-gating`` and its bad case ``make check-gating-bad`` (one
        read gate's enable tied high), in CI and ``make signoff-1v2``
+   * - R24
+     - With a 2,762 um die the release floorplan script puts the history
+       SRAM at x = 2,058.7 um, west of the array's edge plus its channel
+       (2,270.3 um), and stops because the east strip is too narrow. No
+       setting moves it to the south strip, the floorplan check passes the
+       history SRAM only in the east strip, and editing the shared scripts
+       would change the rebuilds of releases 1.0 and 1.1.
+     - high
+     - The 1.3 floorplan, placement and tree are scripts and settings of
+       their own (``flow/compact/``), selected by ``RELEASE_COMPACT`` as the
+       1.2 tree is by ``RELEASE_LP``. The floorplan check takes the 1.3
+       outline, utilization and history place by argument.
+     - ``make layout`` and ``make eco-layout`` rebuild the released DEFs byte
+       for byte; ``make check-floorplan-compact`` and its bad case
+       ``make check-floorplan-compact-bad`` (the history SRAM moved into the
+       pass), in CI and ``make signoff-1v3``
+   * - R25
+     - The south strip is 613 um. With its bottom channel the history SRAM's
+       top is near y = 498 um, leaving a 197 um band to the array that the
+       release rule (gaps under 200 um) blocks for placement over at least
+       600 um, with the read port's pins facing it. The cells then fill about
+       half of the placeable area, above the release density of 0.45.
+     - high
+     - Release 1.3 blocks gaps up to 100 um between SRAMs. The band is a
+       60 um channel along the array's south edge and 137.56 um of
+       placeable rows. The history SRAM stands in R0 with its read port on
+       its top and east edges, facing the band and the lanes. The placement
+       density is 0.60.
+     - the 1.3 placement and global route (``runs/area_1v3.rst``) and the
+       wire table (``make wire-table-compact``, ``runs/wire_table_1v3.rst``)
+   * - R26
+     - At 55% the 1.3 core less the keep-out holds 3.03 mm2, and the macros
+       alone take 2.85 mm2, so the outline cannot be a 55% floorplan, and the
+       floorplan check holds utilization within 1.5 points of its setting.
+     - medium
+     - No fix to the goal. Release 1.3 is a derivative outline at a higher
+       utilization, with a die goal of 5,870,000 um2. 55% stays the starting
+       figure of the released outline that 1.0 to 1.2 keep, and the check
+       takes each release's figure by argument.
+     - ``make check-floorplan-compact`` on the 1.3 layout; sign-off
+       ``goals`` (``die_area_um2``) in the whole run of
+       ``signoff/kenora_ec_compact.toml``
+   * - R27
+     - The 9 tracks of 1.2 overflow sit at the junction of the first row
+       channel and the first column channel. A plan that keeps the same
+       array, channels, RTL and gate places while asking for no overflow
+       meets the same demand with the same capacity.
+     - medium
+     - The wire table sizes every channel and pass, the array's own
+       included. It showed the array's east edge full, so the 1.3 placement
+       keeps a 70 um channel there. Wider array channels moved the overflow
+       elsewhere and were dropped. The 1.3 global route ends with 6 tracks
+       of overflow, not none. Three floorplans missed it, and most of what
+       is left sits in the routing cells that the array's south-east macro
+       partly covers. It is listed as open, and detailed routing is clean.
+     - global-route overflow of the 1.3 layout, by floorplan
+       (``runs/area_1v3.rst``)
+   * - R28
+     - The 1.3 tree's tap falls near y = 635 um, so the trunk is about
+       640 um, under the 700 um repeater spacing. The release script makes
+       one segment, adds a second for polarity and places repeater 1 at
+       640 - 700 = -60 um, below the die.
+     - low
+     - On the 1.3 tree the repeaters share a trunk shorter than their
+       spacings evenly, at 322 and 643 um. The 1.0 and 1.2 trees are
+       unchanged.
+     - the clock tree log of the 1.3 layout; ``make check-clocks-compact``

@@ -24,6 +24,12 @@ substrate. It holds no cell, no signal wire and no part of the power grid. In
 the GDS of the closing layout the keep-out contains only the
 outline and blockage markers, and no drawn shape.
 
+Release 1.3 has another footprint: a rectangle of 2,762.76 x 2,124.32 um
+(5,868,986 um2, against 7,332,581 um2 for releases 1.0 to 1.2), with the same
+keep-out in its south-east corner, from x 2,362.76 to 2,762.76 and y 0 to 400.
+Its pins stay on the same edges at other positions, given below, so a chip
+floorplan made for 1.0 to 1.2 must be redrawn for it.
+
 Signals of the block route on met1 to met4, and its power grid uses met4 and
 met5. The abstract blocks every layer from the wells to met5 over the whole
 outline, keep-out included, so chip wires can neither cross the block nor
@@ -69,6 +75,35 @@ south-west corner.
 
 The block does not read ``ahb_trans[0]``, and the pin placer put it apart
 from the bus. The keep-out spans x 2,677.4 to 3,077.4 and y 0 to 400.
+
+The release 1.3 pins, from its abstract in ``handoff/compact/``, stand here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position
+   * - west
+     - ``tx_valid``, ``tx_ready``, ``tx_last``, ``tx_data[15:0]``
+     - y 650.4 to 674.9
+   * - east
+     - ``rx_valid``, ``rx_data[15:0]``
+     - y 673.5 to 695.3
+   * - south, centre
+     - ``dsp_clk``, ``dsp_rst_n``
+     - x 1,399.5 and 1,400.5
+   * - south, west of the keep-out
+     - ``cnv_clk``, ``cnv_rst_n``, ``cnv_stop_ack``, ``adc_data[13:0]``,
+       ``dac_valid``, ``dac_data[15:0]``
+     - x 2,062.9 to 2,093.2
+   * - north
+     - ``hclk``, ``hrst_n``, every ``ahb_*`` pin but ``ahb_trans[0]``,
+       ``dsp_stop_ack``, ``test_mode``, ``scan_en``, ``scan_out[15:0]``
+     - x 2,270.8 to 2,367.4
+   * - north, above the east strip
+     - ``scan_in[15:0]``, ``ahb_trans[0]``
+     - x 2,652.6 to 2,712.4
 
 Supplies
 --------
@@ -463,6 +498,14 @@ its timing models and constraints follow its own clock tree. Integrate
 release 1.2 with the views in ``handoff/lp/``. It stops the SRAM clocks in
 cycles without an access, which changes nothing at the ports, and takes
 about 190 mW on the 17a workload against 255 mW for release 1.1.
+
+Release 1.3 is the 1.2 function in the smaller footprint above. Its views come
+from ``make handoff-compact`` and are kept in ``handoff/compact/`` by ``make
+handoff-views-compact``, with the same names. Its abstract is 2,762.76 x
+2,124.32 um, with the pins of the table above and the supplies on met5 at the
+west and east edges as before (``make check-abstract`` passes on it). Its
+timing models and constraints follow its own clock tree. Integrate release
+1.3 with the views in ``handoff/compact/``.
 
 .. list-table::
    :header-rows: 1

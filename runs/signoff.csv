@@ -13,6 +13,20 @@ kenora_ec,setup_slack_ns,0.239654
 kenora_ec,synth_cells,86002
 kenora_ec,timed_endpoints,65155
 kenora_ec,wire_length_um,4.84403e+06
+kenora_ec-compact,bench_samples_per_cnv_cycle,1
+kenora_ec-compact,cell_area_um2,1.05066e+06
+kenora_ec-compact,core_area_um2,5.66452e+06
+kenora_ec-compact,die_area_um2,5.86899e+06
+kenora_ec-compact,excepted_endpoints,844
+kenora_ec-compact,exceptions,28
+kenora_ec-compact,hold_slack_ns,0.051262
+kenora_ec-compact,max_delays_ns,49.435
+kenora_ec-compact,period_ns,9.435
+kenora_ec-compact,power_mw,185.129
+kenora_ec-compact,setup_slack_ns,0.724306
+kenora_ec-compact,synth_cells,85464
+kenora_ec-compact,timed_endpoints,65667
+kenora_ec-compact,wire_length_um,4.43691e+06
 kenora_ec-eco1,bench_samples_per_cnv_cycle,1
 kenora_ec-eco1,cell_area_um2,1.06144e+06
 kenora_ec-eco1,core_area_um2,7.10396e+06

@@ -8,7 +8,7 @@ STAGE_SCRIPT_2_1_floorplan = flow/compact/floorplan.tcl
 # 5,868,986 um2
 export DIE_SIZE = 2762.76 2124.32
 # Utilization by the specification's measure, which the floorplan check holds to 1.5 points
-export CORE_UTILIZATION = 70
+export CORE_UTILIZATION = 68
 # Channels of the CE array, from west to east and from north to south
 export MACRO_COLUMN_CHANNELS = 60 60
 export MACRO_ROW_CHANNELS = 60 60
