@@ -59,7 +59,7 @@ regions. The layout built them as follows.
      - 197.56 um: a 60 um channel under the array and 137.56 um of rows
    * - Utilization
      - about 70%
-     - 67.3% at the floorplan, 70.4% routed
+     - 67.3% at the floorplan, 70.8% routed
    * - Placement density
      - above the cells' 48% of the placeable area
      - 0.60
@@ -76,12 +76,14 @@ Wire table against the global route
 ``make wire-table-compact`` writes ``runs/wire_table_1v3.rst`` from the placed
 layout and its global route. The specification keeps its tightest cuts. The
 estimate, which spreads each net's spanning tree over the open space, read
-within 15% of the routed count on the channels and the band, and low on the
+within 20% of the routed count on the channels and the band, and low on the
 junctions and the pass, where routed wires turn. The table of an earlier
 placement found the array's east edge full (151 of 151 tracks, 121 of the 149
 nets with a pin placed in it), so the layout keeps a 70 um channel there. On
-the final layout the routes use at most 84% of any array channel, 70% of the
-band and 87% of the pass, and the overflow that is left sits in two places:
+the final layout the routes use at most 84% of any channel inside the array,
+95% of the first 60 um of the east channel (the table counts the release
+channel's width, and the layout keeps 70 um free), 70% of the band and 87% of
+the pass, and the overflow that is left sits in two places:
 
 * three routing cells in the band above the history SRAM's north-west
   quarter, inside the interpolator's cluster (one track each, horizontal)
@@ -210,6 +212,9 @@ Before and after
    * - Die (um, um2)
      - 3,077.40 x 2,382.72, 7,332,581
      - 2,762.76 x 2,124.32, 5,868,986
+   * - Placed cells / cell area (sign-off ``placement``)
+     - 102,530 / 1,046,949 um2
+     - 101,850 / 1,050,658 um2
    * - Utilization, routed
      - 56.1%
      - 70.8%

@@ -34,3 +34,9 @@ lp_gate_copies,2026-12-26,b3c0865+,signoff-power,,0.274,0.000,0.091,,,,release 1
 lp_sign_gate,2026-12-26,2e28c87,signoff-power,,0.343,0.000,0.103,10,,,release 1.2 with a second RTL gate for each lane's sign and flag flops: power 191.2 mW; insertion 3.548 ns, skew 0.477 ns; proof passes; die 1.84 um narrower than release 1.0
 lp_final,2026-12-26,198939e,signoff,102530,0.391,0.000,0.031,9,0,1046949,release 1.2 layout with the 1.0 outline held: whole sign-off of signoff/kenora_ec_lp.toml passed every check but record (no rows yet); power 190.5 mW; insertion 3.532 ns, skew 0.478 ns; runs/power_1v2.rst
 release_1.2,2026-12-26,1a7a5ee,signoff,102530,0.391,0.000,0.031,9,0,1046949,release 1.2: make signoff-1v2 from a clean clone passed every part (SIGNOFF PASS kenora_ec-lp 31 passed; power 190.51 mW); signoff run --release in that clone: SIGNOFF PASS (31 passed); make signoff from a clean clone rebuilt and signed off 1.0 and 1.1 (0 parts failed); runs/release_1.2.rst
+compact_pass,2026-12-26,0e933d3+,global route,,0.409,0.000,0.101,0,,,release 1.3 floorplan A (history SRAM at the west end of the south strip) with a pass kept free at the array's south-east corner; no unit regions: ahb_regs 900 um and cnv_link 1000 um from their pins; runs/area_1v3.rst
+compact_regions,2026-12-26,0e933d3+,global route,,0.055,0.000,0.098,90,,,release 1.3 with ahb_regs and all of cnv_link in regions behind their pins: wire length +6%; overflow 19 to 187 over five variants at the converter region's edge and row channel 1's junction with column channel 2; runs/area_1v3.rst
+compact_first,2026-12-26,0e933d3,final,,0.426,0.000,0.088,8,0,,release 1.3 first full layout: edge strips and a 70 um east channel free of logic, dsp_regs in the band, converter side of cnv_link and ahb_regs behind their pins; router clean; whole sign-off on a copy passed every check but rebuilt and record (power 186.2 mW)
+compact_floorplan_b,2026-12-26,5221c92+,global route,,0.314,0.000,0.105,86,,,release 1.3 floorplan B: history SRAM under the array's column 1; overflow in the band on both sides of it and at column channel 1's mouth; dropped
+compact_floorplan_c,2026-12-26,5221c92+,global route,,0.135,0.000,0.105,18,,,release 1.3 floorplan C: floorplan A with column channels 70 um and row channel 1 73.4 um as the wire table of an earlier placement asked; overflow moved to the band and the array's corner; dropped
+compact_final,2026-12-26,5221c92,signoff,101850,0.724,0.000,0.051,6,0,1050658,release 1.3 layout: whole sign-off of signoff/kenora_ec_compact.toml with --record: SIGNOFF PASS (30 passed); die 5868986 um2; power 185.13 mW; dsp_clk insertion 3.221 ns skew 0.496 ns; IR 0.93%; runs/area_1v3.rst
