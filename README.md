@@ -8,15 +8,38 @@ ADC sample. It is one flat level, `kenora_ec`, in sky130hd with ten
 512 x 32 SRAMs, 46 echo lanes (138 taps) and three asynchronous clocks
 (dsp_clk 105.984 MHz, cnv_clk 35.328 MHz, hclk 75 MHz).
 
-![Placed kenora_ec](doc/layout.png)
+![Placed kenora_ec, release 1.3](doc/layout_1v3.png)
 
-The placed design: the 3 x 3 CE SRAM array in the north-west, the history
-SRAM in the east strip, the echo lanes in the L-shaped region along the south
-and east, and the keep-out at the south-east corner.
+The placed release 1.3 design: the 3 x 3 CE SRAM array in the north-west,
+the history SRAM at the west end of the south strip, the echo lanes in the
+band below the array, the south strip and the east strip, and the keep-out at
+the south-east corner. The picture of the release 1.0 placement, with the
+history SRAM in the east strip, is [doc/layout.png](doc/layout.png).
 
 ## Status
 
-This is release 1.2, commit 1a7a5ee. It is a new full layout of the release
+This is release 1.3, commit 04bf9c8. It is the release 1.2 function in a die
+of 2,762.76 x 2,124.32 um (5,868,986 um2) against the goal of 5,870,000 um2,
+20% smaller than the 7,332,581 um2 of releases 1.0 to 1.2, at 70.8%
+utilization. Its RTL is that of release 1.2, made by `make lp-src`, with no
+change. The history SRAM no longer fits in the narrower east strip and stands
+at the west end of the south strip, below the CE array, which keeps its
+place. The floorplan, global placement and clock tree are scripts and
+settings of release 1.3 alone ([flow/compact/](flow/compact/)), selected by
+`make layout-compact`, so that the earlier releases still build as released.
+Its sign-off configuration is `signoff/kenora_ec_compact.toml`, with the same
+locked limits and goals of `die_area_um2` at most 5,870,000 and `power_mw` at
+most 200. It takes 185.1 mW (estimate) against 190.5 mW for release 1.2. The
+floorplan is derived in the specification's section "Release 1.3 floorplan",
+with a wire table of every channel and pass
+([runs/wire_table_1v3.rst](runs/wire_table_1v3.rst)), and the layouts tried,
+the figures against 1.2 and what stays open are in
+[runs/area_1v3.rst](runs/area_1v3.rst). The verdicts and the hand-off views'
+checksums are in [runs/release_1.3.rst](runs/release_1.3.rst). Its footprint
+and pin positions differ from those of 1.0 to 1.2
+([doc/integration.rst](doc/integration.rst)).
+
+Release 1.2, commit 1a7a5ee, is a new full layout of the release
 1.1 function that takes 190.5 mW on the 17a workload against 255.5 mW for
 release 1.1 and the target of 200 mW (estimates, see below). A clock gate
 stands in front of each SRAM port clock, enabled by the port's registered
@@ -59,44 +82,51 @@ c8d64c1. The release 1.2 figures come from `make signoff-1v2` run from a
 clean clone of commit 1a7a5ee, which built the 1.2 layout and its hand-off
 views and ran its sign-off configuration in full and the project's checks on
 it. `make signoff` from a clean clone of commit 1a7a5ee rebuilt and signed off
-releases 1.0 and 1.1 again. The SRAM macros have typical timing and power
+releases 1.0 and 1.1 again. The release 1.3 figures come from `make
+signoff-1v3` run from a clean clone of commit 04bf9c8, which built the 1.3
+layout and its hand-off views and ran its sign-off configuration in full and
+the project's checks on it. From clean clones of the same commit, `make
+signoff-1v2` and `make signoff` rebuilt and signed off releases 1.2, 1.0 and
+1.1 again, each with 0 parts failed, and their final layouts equal the
+released ones byte for byte. The SRAM macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Source |
-| --- | --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  | sign-off `frozen`, `goals` |
-| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | `make trace-compare` |
-| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | `make check-gating` |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
+| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst) |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact` |
 
 Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
-after the repairs that follow it, and that of the 1.2 layout 9 tracks (see
-below). The worst paths of each clock are in
+after the repairs that follow it, that of the 1.2 layout 9 tracks and that of
+the 1.3 layout 6 tracks (see below). The worst paths of each clock are in
 [runs/timing_paths.rst](runs/timing_paths.rst).
 
 ## What is closed and what is open
@@ -120,6 +150,13 @@ RTL are equal on every bench run (`make trace-compare`), and each SRAM clock
 pin pulses only in the cycles that its port is accessed (`make check-gating`,
 review R23). Both checks are seen to fail on a bad copy.
 
+Release 1.3 closes the area goal: a die of 5,868,986 um2 against at most
+5,870,000 um2, with every limit and target of release 1.2 still met and the
+sign-off configuration passing in full. The floorplan check takes the 1.3
+outline, utilization and history SRAM place by argument and fails on a 1.3
+layout with the history SRAM moved into the pass at the array's south-east
+corner (`make check-floorplan-compact-bad`, reviews R24 and R26).
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -133,6 +170,21 @@ Three misses of the layout of commit 408c76c are now closed:
 
 Open:
 
+- Global routing of the 1.3 layout ends 6 tracks over its adjusted capacity,
+  where the plan asks for none (review R27): three cells in the band above
+  the history SRAM, inside the interpolator's cluster, and two at the CE
+  array's south-east macro corner, where the macro covers part of the cell.
+  Three floorplans missed zero (6, 86 and 18 tracks), and the placement rules
+  tried around the released one gave 2 to 14. Detailed routing is clean
+  ([runs/area_1v3.rst](runs/area_1v3.rst)).
+- In release 1.3 only the converter side of `cnv_link` (ADC capture, DAC
+  output and the cnv_clk pointers and synchronizers) is held behind the
+  converter pins. Its FIFO storage stands between the transmit path and the
+  echo core, because holding it behind the pins cost 50 to 90 tracks of
+  overflow.
+- The 1.3 dsp_clk skew is 0.496 ns against 0.6 ns, the highest of the four
+  releases, and its hold and removal slacks at the fast corner are +0.051
+  and +0.066 ns. All are met at sign-off.
 - Global routing of the 1.0 layout ends 4 tracks over its adjusted
   capacity, beside the address pins on the east edge of the array's
   south-east SRAM and at the mouth of the pass to the history SRAM. Lowering
@@ -181,8 +233,8 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff` | the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; `make signoff-1v2` does the same for release 1.2 |
-| `make handoff`, `make handoff-views` | the hand-off views of all three layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/` |
+| `make signoff`, `make signoff-1v2`, `make signoff-1v3` | the whole sign-off from a clean clone, in three runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3 |
+| `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 views come from `make handoff-compact` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
@@ -196,6 +248,10 @@ Open:
 | `make lp-function`, `make signoff-lp`, `make handoff-lp`, `make handoff-views-lp` | the 1.2 configuration's function checks, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/lp/` |
 | `make check-clocks-lp`, `make check-floorplan-lp`, `make check-abutments-lp`, `make scan-shift-lp`, `make reset-x-lp`, `make equiv-lp`, `make stops-lp` | the project's checks on the 1.2 layout, the proof of its netlist against its RTL, and its stop-and-restart record |
 | `make trace-compare`, `make check-gating`, `make gate-paths-lp` | the port traces of the 1.1 and 1.2 RTL on every bench run, the SRAM clock pulses against the port accesses in the workload activity, and the slack of the gate enables and SRAM read data |
+| `make layout-compact` | the layout of release 1.3 to the merged GDS in `build/compact/flow`, from the 1.2 sources, about 3 minutes on 8 threads |
+| `make compact-function`, `make signoff-compact`, `make handoff-compact`, `make handoff-views-compact` | the 1.3 configuration's function checks with gate simulation, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/compact/` |
+| `make check-clocks-compact`, `make check-floorplan-compact`, `make check-abutments-compact`, `make scan-shift-compact`, `make reset-x-compact`, `make equiv-compact`, `make check-gating-compact` | the project's checks on the 1.3 layout, the proof of its netlist against the 1.2 RTL, and its SRAM clock pulses against the port accesses |
+| `make wire-table-compact`, `make layout-image-compact` | the wire table of the 1.3 channels and passes in `runs/wire_table_1v3.rst`, and the picture of the 1.3 placement |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
@@ -215,10 +271,19 @@ frozen, routing, parasitics and slack checks on it. For release 1.2, in a
 second sequence beside the first, it runs the 1.2 configuration's lock,
 design, bench, coverage and mutants checks, builds the 1.2 layout to GDS with
 the early sign-off on its placement, runs the project's checks and the proof
-on that layout, and runs the trace comparison and the gating check. Each of
-the project's own checks is also run once on a bad input. A dry run of
-`.ci/run` from a clean clone of commit 2af66cf, with an empty HOME, passed 16
-of 16 steps in 36 minutes, the two sequences side by side.
+on that layout, and runs the trace comparison and the gating check. After
+them, in the same sequence, it builds the 1.3 layout to GDS with the early
+sign-off on its placement, runs the 1.3 configuration's lock, design, bench,
+gate simulation, coverage and mutants checks, the project's floorplan,
+clock, abutment, reset and scan-shift checks on the 1.3 layout and the proof
+of its netlist. Each of the project's own checks is also run once on a bad
+input. CI leaves to `make signoff-1v3` the whole 1.3 configuration (DRC, LVS,
+power, IR drop, slack and the hand-off views), the 1.3 hand-off views and
+the gating check on the 1.3 layout, as it leaves the whole 1.0 to 1.2
+configurations to `make signoff` and `make signoff-1v2`. A dry run of
+`.ci/run` from a clean clone of commit ac5a595, with an empty HOME, passed
+20 of 20 steps in 44 minutes, the two sequences side by side and a whole
+sign-off of release 1.0 running beside them.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -234,5 +299,6 @@ listed in [tools/README.rst](tools/README.rst).
 - [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
 - [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, and in `handoff/lp/` those of the 1.2 layout
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, and in `handoff/compact/` those of the 1.3 layout
+- [flow/compact/](flow/compact/): the floorplan, global placement, clock tree and settings of release 1.3
 - [runs/](runs/): the table of runs and the records of the runs that decided something
