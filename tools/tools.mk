@@ -24,3 +24,6 @@ MERGE = $(TASKSET) $(PYTHON_EXE)
 
 # Antenna repair of the ECO, which leaves the held nets of the start layout alone
 export ECO_ANTENNA_HOOK ?= tools/hooks/eco_antennas.tcl
+
+# Layers of the 1.4 antenna ECO's nets
+export SPARE_ANTENNA_HOOK ?= tools/hooks/antenna_layers.tcl
