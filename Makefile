@@ -15,6 +15,12 @@ ifeq ($(RELEASE_COMPACT),1)
 include flow/lp/settings.mk
 include flow/compact/settings.mk
 endif
+# Release 1.4 builds with the settings of releases 1.2 and 1.3 and its own on top
+ifeq ($(RELEASE_SPARE),1)
+include flow/lp/settings.mk
+include flow/compact/settings.mk
+include flow/spare/settings.mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow
@@ -89,9 +95,11 @@ $(RESULTS_DIR)/1_synth.v: $(call stamps,$(RTL_FILE_LIST) $(RTL_FILES) tools/synt
 # Each stage reads the checkpoint of the one before and writes its own, as .odb and DEF.
 LAYOUT_SCRIPTS = flow/load.tcl flow/sram_loads.tcl $(SDC_FILE) constraints/kenora_ec_func.sdc $(VIEWS)
 
-# A release's own settings may give a stage another script, as STAGE_SCRIPT_<stage>.
+# A release's own settings may give a stage another script, as STAGE_SCRIPT_<stage>, and more
+# scripts that it sources, as STAGE_EXTRA_<stage>.
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: $(call stamps,$(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) $(LAYOUT_SCRIPTS) $(3)) $(STAMP_DIR)/$(4).vars
+$(RESULTS_DIR)/$(1).odb: $(call stamps,$(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) $(STAGE_EXTRA_$(1)) $(LAYOUT_SCRIPTS) $(3)) \
+                          $(STAMP_DIR)/$(4).vars
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	STAGE_INPUT=$(3) STAGE_NAME=$(1) $(PNR) -log $(LOG_DIR)/$(1).log $(or $(STAGE_SCRIPT_$(1)),flow/$(2).tcl) > /dev/null
 endef
@@ -105,7 +113,8 @@ $(eval $(call layout_stage,3_3_place_dp,place_detail,$(RESULTS_DIR)/3_2_stitch.o
 $(eval $(call layout_stage,4_1_cts,cts,$(RESULTS_DIR)/3_3_place_dp.odb,CTS))
 $(eval $(call layout_stage,5_1_grt,route_global,$(RESULTS_DIR)/4_1_cts.odb,GRT))
 $(eval $(call layout_stage,5_2_route,route_detail,$(RESULTS_DIR)/5_1_grt.odb,DRT))
-$(eval $(call layout_stage,6_final,finish,$(RESULTS_DIR)/5_2_route.odb,FINISH))
+# A release may put a stage of its own between detailed routing and the finish, as FINISH_INPUT
+$(eval $(call layout_stage,6_final,finish,$(or $(FINISH_INPUT),$(RESULTS_DIR)/5_2_route.odb),FINISH))
 
 floorplan: $(RESULTS_DIR)/2_3_pdn.odb
 place: $(RESULTS_DIR)/3_3_place_dp.odb
@@ -249,3 +258,6 @@ include compact.mk
 
 # Wire table of the channels and passes
 include wire_table.mk
+
+# Release 1.4 spare cells
+include spare.mk

@@ -25,19 +25,28 @@ layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell(os.environ.get("DESIGN_NAME", "top"))
 kinds = {"taps": "#c8d0dc", "cells": "#2a5db0", "sram": "#e39a2d", "keep-out": "#c0392b",
-         "pins": "#1e8449", "die": "#000000", "congestion": "#ff00ff"}
+         "pins": "#1e8449", "die": "#000000", "congestion": "#ff00ff", "marked": "#f1c40f"}
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 
 # Draw each instance as a box: taps, standard cells and SRAMs apart, and no fill
-for match in re.finditer(r"^\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
-    cell, x, y, orient = match.groups()
+# Instances whose names start with IMAGE_MARK are drawn on top, grown to stay visible
+marked = os.environ.get("IMAGE_MARK")
+marks = []
+for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
+    name, cell, x, y, orient = match.groups()
     if "__fill_" in cell:
         continue
     width, height = (round(value * units) for value in sizes.get(cell, (0, 0)))
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
+    box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
+    if marked and name.startswith(marked):
+        marks.append(box.enlarged(3 * units))
+        continue
     kind = "sram" if cell == os.environ["SRAM_NAME"] else "taps" if "tapvpwrvgnd" in cell else "cells"
-    top.shapes(layers[kind]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
+    top.shapes(layers[kind]).insert(box)
+for box in marks:
+    top.shapes(layers["marked"]).insert(box)
 
 if blockages:
     for rect in re.findall(r"PLACEMENT\s+RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(1)):

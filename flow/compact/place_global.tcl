@@ -188,6 +188,11 @@ foreach {patterns x1 y1 x2 y2} $::env(PLACE_UNIT_BOXES) {
 source flow/sram_loads.tcl
 puts "Placement: [hold_sram_loads] SRAM read data loads held in strips"
 
+# Place a release's own fixed cells, which the placer's density then sees
+if {[info exists ::env(PLACE_FIXED_CELLS_TCL)]} {
+    source $::env(PLACE_FIXED_CELLS_TCL)
+}
+
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend options -timing_driven
