@@ -22,6 +22,9 @@ layout-spare: lp-src
 spare-%: lp-src
 	@$(SPARE_MAKE) $*
 
+# Spare report and its list
+include spare_report.mk
+
 # Picture of the 1.4 placement with the spare islands marked, for the README and its record
 layout-image-spare: lp-src
 	@$(SPARE_MAKE) $(SPARE_REPORTS_DIR)/3_place.png
