@@ -4,22 +4,32 @@ CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan
     ci-eco-layout
 CI_LP_STEPS = ci-lp-function ci-lp-layout ci-lp-checks ci-lp-equiv ci-lp-trace ci-lp-gating
 CI_COMPACT_STEPS = ci-compact-layout ci-compact-function ci-compact-checks ci-compact-equiv
+CI_SPARE_STEPS = ci-spare-layout ci-spare-function ci-spare-checks ci-spare-equiv ci-spare-report ci-spare-gating
 CI_LOG_DIR = build/ci
 
-.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 $(CI_STEPS) $(CI_LP_STEPS) $(CI_COMPACT_STEPS)
+# Steps of the second sequence
+# The 1.4 steps would take the second sequence to about 75 minutes after those of releases 1.2 and
+# 1.3, so CI keeps the 1.0 layout, the ECO and the 1.4 layout. The 1.2 and 1.3 layouts and the steps
+# on them are left to make signoff-1v2 and make signoff-1v3, and can still be run by hand. The 1.4
+# function step runs the 1.2 function checks on the same sources, and the gating check moves to the
+# 1.4 layout.
+CI_SECOND_STEPS = ci-lp-trace $(CI_SPARE_STEPS)
+
+.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-all $(CI_STEPS) $(CI_LP_STEPS) \
+        $(CI_COMPACT_STEPS) $(CI_SPARE_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
-# The release 1.2 and 1.3 steps run as a second sequence beside the others, with which they share
+# The release 1.2 and 1.4 steps run as a second sequence beside the others, with which they share
 # only the patched sources, made first. Their output is held in a log and printed once both are done.
 ci:
 	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.count
 	@$(MAKE) --no-print-directory eco-src lp-src || echo "ci: the patched sources could not be made"
-	@echo "ci: the release 1.2 and 1.3 steps run beside these, with their output in $(CI_LOG_DIR)/lp.log"
-	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_LP_STEPS) $(CI_COMPACT_STEPS)" \
+	@echo "ci: the release 1.2 and 1.4 steps run beside these, with their output in $(CI_LOG_DIR)/lp.log"
+	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_SECOND_STEPS)" \
 	    CI_COUNT=$(CI_LOG_DIR)/lp.count > $(CI_LOG_DIR)/lp.log 2>&1 & lp_sequence=$$!; \
 	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/release.count; \
 	wait $$lp_sequence; \
-	echo "ci: output of the release 1.2 and 1.3 steps"; cat $(CI_LOG_DIR)/lp.log; \
+	echo "ci: output of the release 1.2 and 1.4 steps"; cat $(CI_LOG_DIR)/lp.log; \
 	passed=0; failed=0; \
 	for sequence in release lp; do \
 	    if read sequence_passed sequence_failed < $(CI_LOG_DIR)/$$sequence.count; then \
@@ -114,6 +124,35 @@ ci-compact-checks: layout-compact
 ci-compact-equiv: layout-compact
 	$(MAKE) --no-print-directory -k COMPACT_HOLD=1 equiv-compact equiv-compact-bad
 
+# The 1.4 layout through detailed routing, fill and the GDS, with its constraints and taps on the
+# placed layout
+ci-spare-layout: layout-spare
+	$(MAKE) --no-print-directory SPARE_HOLD=1 signoff-early-spare
+
+# Lock, design list, bench, gate simulation, coverage and mutants of the 1.4 configuration, whose
+# gate simulation reads the 1.4 netlists
+ci-spare-function: layout-spare
+	$(MAKE) --no-print-directory SPARE_HOLD=1 spare-function
+
+# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.4 layout, and
+# the reset check on the 1.2 RTL, which no other step of CI runs now
+ci-spare-checks: layout-spare
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-floorplan-spare check-floorplan-spare-bad \
+	    check-clocks-spare check-abutments-spare reset-x-spare-rtl reset-x-spare scan-shift-spare
+
+# The 1.4 netlist proved equal to the 1.2 RTL, and the proof seen failing on a changed netlist
+ci-spare-equiv: layout-spare
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 equiv-spare equiv-spare-bad
+
+# Spares within reach of each case of change, and the report seen failing on a layout with the
+# spares of one region removed
+ci-spare-report: layout-spare
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 spare-report spare-report-bad
+
+# SRAM clock pulses against accesses on the 1.4 layout, also seen failing on a bad copy
+ci-spare-gating: layout-spare
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-spare check-gating-spare-bad
+
 # Constraints and taps on the placed layout
 ci-early: signoff-early
 
@@ -188,6 +227,32 @@ signoff-1v3: layout-compact
 	        || { failed=$$((failed + 1)); echo "signoff-1v3: $$part FAILED"; }; \
 	done; \
 	echo "signoff-1v3: $$failed parts failed"; \
+	test $$failed -eq 0
+
+# Release 1.4 from a clean checkout, in the same way, as a run of its own. Its gating check reads
+# the workload activity of the whole run.
+signoff-1v4: layout-spare
+	@failed=0; \
+	for part in $(SPARE_SIGNOFF_PARTS); do \
+	    echo "signoff-1v4: $$part"; \
+	    $(MAKE) --no-print-directory $$part SPARE_HOLD=1 \
+	        SPARE_GATING_ACTIVITY=$(SPARE_SIGNOFF_DIR)/activity/activity.tcl \
+	        || { failed=$$((failed + 1)); echo "signoff-1v4: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v4: $$failed parts failed"; \
+	test $$failed -eq 0
+
+# Every release, one run after the other, since DRC has memory for only one whole sign-off at a
+# time. Each run goes ahead after a failure of the one before.
+SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4
+
+signoff-all:
+	@failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	    echo "signoff-all: $$run"; \
+	    $(MAKE) --no-print-directory $$run || { failed=$$((failed + 1)); echo "signoff-all: $$run FAILED"; }; \
+	done; \
+	echo "signoff-all: $$failed of $(words $(SIGNOFF_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
 signoff-command:

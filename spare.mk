@@ -22,7 +22,8 @@ layout-spare: lp-src
 spare-%: lp-src
 	@$(SPARE_MAKE) $*
 
-# Spare report and its list
+# Checks, hand-off views and sign-off of the 1.4 layout, and the spare report with its list
+include spare_checks.mk
 include spare_report.mk
 
 # Picture of the 1.4 placement with the spare islands marked, for the README and its record
