@@ -56,16 +56,16 @@ kenora_ec-lp,synth_cells,85464
 kenora_ec-lp,timed_endpoints,65667
 kenora_ec-lp,wire_length_um,4.71209e+06
 kenora_ec-spare,bench_samples_per_cnv_cycle,1
-kenora_ec-spare,cell_area_um2,1.05675e+06
+kenora_ec-spare,cell_area_um2,1.03985e+06
 kenora_ec-spare,core_area_um2,5.66452e+06
 kenora_ec-spare,die_area_um2,5.86899e+06
 kenora_ec-spare,excepted_endpoints,844
 kenora_ec-spare,exceptions,28
-kenora_ec-spare,hold_slack_ns,0.083451
+kenora_ec-spare,hold_slack_ns,0.088213
 kenora_ec-spare,max_delays_ns,49.435
 kenora_ec-spare,period_ns,9.435
-kenora_ec-spare,power_mw,186.29
-kenora_ec-spare,setup_slack_ns,0.62621
+kenora_ec-spare,power_mw,185.08
+kenora_ec-spare,setup_slack_ns,0.669821
 kenora_ec-spare,synth_cells,85464
 kenora_ec-spare,timed_endpoints,65667
-kenora_ec-spare,wire_length_um,4.46602e+06
+kenora_ec-spare,wire_length_um,4.39446e+06

@@ -50,6 +50,12 @@ PLACE_VARIABLES += PLACE_FIXED_CELLS_TCL SPARE_GRID_PITCH SPARE_GRID_SHIFT SPARE
     SPARE_CLUSTERS SPARE_REGION_ISLANDS SPARE_STRIP_ISLANDS SPARE_MIX_GRID SPARE_MIX_CLUSTER \
     SPARE_MIX_STRIP SPARE_MIX_REGION
 
+# Repair margins, from the timing correlation of the first 1.4 layouts. At global route, where the
+# flow repairs, the transmit inputs into the CE writer read up to 0.12 ns of setup better than at
+# sign-off, and endpoints below 0.3 ns read up to 0.107 ns of hold better at the fast corner.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.12
+
 # Antenna ECO after detailed routing
 # The router's antenna check passed two SRAM input nets whose long met4 wire the sign-off check
 # reads on the SRAM pin's gate alone. The stage lists the nets that break a rule as the sign-off
