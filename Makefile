@@ -261,3 +261,6 @@ include wire_table.mk
 
 # Release 1.4 spare cells
 include spare.mk
+
+# Flow against sign-off timing
+include correlation.mk

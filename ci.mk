@@ -161,14 +161,15 @@ ci-floorplan: check-floorplan check-floorplan-bad
 
 # Reset and scan-shift simulations on the RTL and the final netlist, clock skew and insertion,
 # abutting cells against npc spacing, the abstract's pins and supplies, the stop record's
-# reader and the interpolator mutant's proof, each also seen failing on a bad case
+# reader, the interpolator mutant's proof and the timing correlation table, each also seen
+# failing on a bad case
 ci-checks: ci-layout
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_LAYOUT)
 	$(MAKE) --no-print-directory check-clocks check-abutments
 	$(MAKE) --no-print-directory reset-x-bad scan-shift-bad check-clocks-bad check-abstract-bad check-abutments-bad
-	$(MAKE) --no-print-directory stops-bad mutant-interp mutant-interp-bad
+	$(MAKE) --no-print-directory stops-bad mutant-interp mutant-interp-bad correlation-bad
 
 # Last netlist of the flow proved equal to the RTL, and the proof seen failing on a changed netlist
 ci-equiv: ci-layout
