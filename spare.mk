@@ -30,7 +30,7 @@ include spare_report.mk
 layout-image-spare: lp-src
 	@$(SPARE_MAKE) $(SPARE_REPORTS_DIR)/3_place.png
 	STAGE_INPUT=$(SPARE_RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout_1v4.png IMAGE_SIZE=640 \
-	    IMAGE_MARK=spare_ $(IMAGE) flow/image.py
+	    MACRO_LEF_FILES=$(SPARE_FLOW_DIR)/views/$(SRAM_NAME).lef IMAGE_MARK=spare_ $(IMAGE) flow/image.py
 
 # Antenna ECO on the routed 1.4 layout
 # The release flow's stage between detailed routing and the finish: list the nets over an antenna

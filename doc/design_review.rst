@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
-requirements, R22 and R23 from the plan of release 1.2, and R24 to R28 from
-the plan of release 1.3. Each row gives the failing case, its severity, the fix or the
+requirements, R22 and R23 from the plan of release 1.2, R24 to R28 from
+the plan of release 1.3, and R29 to R34 from the plan of release 1.4. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise.
@@ -278,3 +278,80 @@ otherwise.
        spacings evenly, at 322 and 643 um. The 1.0 and 1.2 trees are
        unchanged.
      - the clock tree log of the 1.3 layout; ``make check-clocks-compact``
+   * - R29
+     - A spare scan flop (``sdfrtp``) off the chains fails the scan-shift
+       check with 60 scan flops on no chain, and the floorplan check, on
+       every build. Inserted before the stitch, it stops the stitch, since
+       its clock traces to a tie cell.
+     - high
+     - Spare flops are plain ``dfrtp_1`` with reset and no scan pin, placed
+       after the scan replacement, so neither the stitch nor the checks count
+       them. Their clock is tied low and their reset high. A first layout
+       left the clock pins open, because the island script tied only pins of
+       signal type, and sign-off's structure check found 50 undriven clock
+       pins; every pin but the supplies is now tied.
+     - ``make scan-shift-spare`` (16 chains, 13,685 flops) and ``make
+       check-floorplan-spare`` on the 1.4 layout; the spare report's rules;
+       sign-off ``structure`` in the whole 1.4 run
+   * - R30
+     - Reach was set by timing, which allows about 1 mm of wire, but the
+       0.75 ns slew limit binds first: at ss a drive-1 XOR or AOI reaches it
+       at about 20 fF (about 100 um), an AND2 at about 48 fF (about 270 um),
+       and an ``ID`` OR stage 200 um from ``rdata_q[8]`` adds 1.2 to 1.55 ns
+       to an hclk path with +0.72 ns.
+     - high
+     - The specification gives each kind's reach from the slew limit and the
+       maximum capacitance at ss (the slew binds first for every kind),
+       drive-2 and drive-4 spares are added, and the spare report measures
+       reach as load and slew. An ``or2`` falls in about 0.8 ns at ss
+       whatever its load, so the ``ID`` edit is an inverter and a ``nand2``,
+       and five region islands inside the ``ahb_regs`` region put them within
+       75 um of the read data flops.
+     - the spare report and its bad case on the 1.4 layout (the ``ID`` pair
+       adds 0.72 ns against +1.24 ns of slack at sign-off); the sign-off
+       ``slack`` and electrical checks of the later metal-only change, not
+       yet made
+   * - R31
+     - The ``CLIP_COUNT`` clear takes 35 to 55 gates, a 30-cell island has
+       about 3 AND2 and 1 mux, and only about 5 islands at a 200 um pitch are
+       within reach of the ``dsp_regs`` region. Counting from a synthesis of
+       the change copies the whole cone (364 gates for one word in 1.1).
+     - high
+     - Each case is counted by hand in the islands' kinds (the clear is 52
+       gates, 41 of them ``and2``). Five clusters of 12 ``and2`` each stand
+       beside the ``dsp_regs`` region.
+     - the spare report's case table on the 1.4 layout: 79 ``and2`` within
+       reach of the region, every counter bit matched to its own ``and2``
+   * - R32
+     - The plan said 1.4 differs from 1.3 only by what the spares displace,
+       but placement, the tree, repair and routing all run again, and the
+       1.3 record shows 2 to 14 tracks and 0.5 ns of setup moving with small
+       changes. Islands added after global placement are not seen by the
+       placer's density.
+     - medium
+     - The islands are placed and fixed before global placement, and 1.4 is
+       judged on its own run. Islands beside a region's edge, or two grid
+       rows closed up in the band, overflowed the global route, so islands
+       keep 40 um from the regions and 120 um from each other.
+     - the 1.4 global route (5 tracks, all in the 1.3 hot spots) and the
+       whole 1.4 sign-off run against 1.3 (``runs/spare_1v4.rst``)
+   * - R33
+     - Repairing a later change's antennas by the router's layer changes is
+       contradicted by release 1.1, where the router fixed 24 violations with
+       25 bridges and one new gate, and the project's ECO hook adds diodes.
+       The base-layer check rejects both.
+     - medium
+     - Every island holds two antenna diodes and one tie cell, listed in the
+       spare list, and the integration notes tell the later change to turn
+       the router's cell insertion and diode repair off.
+     - the spare list and the spare report's island rules; the later
+       change's frozen base layers, not yet made
+   * - R34
+     - A hold fix at any flop fails for the 288 CE capture flops in the SRAM
+       load strips, which are exclusive regions inside the array's channels,
+       about 960 um from the nearest allowed island for rows 0 and 1.
+     - medium
+     - Two strip islands of delay cells and buffers stand inside each load
+       strip, at its quarter points. A delay cell may also drive a buffer of
+       its own island, for the few flops that stand in the array's channels.
+     - the spare report's hold case at every flop of the 1.4 layout

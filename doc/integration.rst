@@ -28,7 +28,9 @@ Release 1.3 has another footprint: a rectangle of 2,762.76 x 2,124.32 um
 (5,868,986 um2, against 7,332,581 um2 for releases 1.0 to 1.2), with the same
 keep-out in its south-east corner, from x 2,362.76 to 2,762.76 and y 0 to 400.
 Its pins stay on the same edges at other positions, given below, so a chip
-floorplan made for 1.0 to 1.2 must be redrawn for it.
+floorplan made for 1.0 to 1.2 must be redrawn for it. Release 1.4 keeps the
+footprint, keep-out and pins of release 1.3, so a chip floorplan made for 1.3
+takes it unchanged.
 
 Signals of the block route on met1 to met4, and its power grid uses met4 and
 met5. The abstract blocks every layer from the wells to met5 over the whole
@@ -507,6 +509,29 @@ west and east edges as before (``make check-abstract`` passes on it). Its
 timing models and constraints follow its own clock tree. Integrate release
 1.3 with the views in ``handoff/compact/``.
 
+Release 1.4 is release 1.3 with spare cells for metal-only changes. Its
+views come from ``make handoff-spare`` and are kept in ``handoff/spare/`` by
+``make handoff-views-spare``, with the same names and the spare list beside
+them. Its abstract has the size, pins and supplies of release 1.3 and differs
+from it only in the antenna areas of its own routing. Its timing models and
+constraints follow its own clock tree. Integrate release 1.4 with the views in
+``handoff/spare/``.
+
+The spare list, ``handoff/spare/kenora_ec_spares.txt``, names each spare cell
+with its kind, island and lower-left corner in um and its orientation. Every
+spare input is tied to its island's tie cell (``spare_<island>_01``), through
+the nets ``spare_<island>_lo`` and ``spare_<island>_hi``, and every output is
+open. To use a spare in a metal-only change, disconnect its inputs from the
+tie nets, connect them and its output to the functional nets, and leave the
+unused spares tied. Each island holds two antenna diodes for the change's
+long nets, since a metal-only change can add no diode, tie cell, filler or
+clock buffer, so turn off the router's cell insertion and diode repair. A
+spare flop (``dfrtp_1``) has no scan pin and stays off the scan chains. The
+specification's section on release 1.4 spare cells gives the reach of each
+kind, and ``make spare-report`` lists the spares within reach of a change's
+cells. The list is a generated file, written by ``scripts/spare_report.py``
+from the final layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -558,6 +583,10 @@ timing models and constraints follow its own clock tree. Integrate release
      - ``kenora_ec_ff_n40C_1v95.spef``
      - ff, minimum RC rules
      - no
+   * - spare list (release 1.4)
+     - ``handoff/spare/kenora_ec_spares.txt``
+     - all
+     - yes
 
 Use the ss model for setup and the ss and ff models for hold. Each model is
 timed with the functional constraints, without the port drivers and with the

@@ -40,3 +40,13 @@ compact_first,2026-12-26,0e933d3,final,,0.426,0.000,0.088,8,0,,release 1.3 first
 compact_floorplan_b,2026-12-26,5221c92+,global route,,0.314,0.000,0.105,86,,,release 1.3 floorplan B: history SRAM under the array's column 1; overflow in the band on both sides of it and at column channel 1's mouth; dropped
 compact_floorplan_c,2026-12-26,5221c92+,global route,,0.135,0.000,0.105,18,,,release 1.3 floorplan C: floorplan A with column channels 70 um and row channel 1 73.4 um as the wire table of an earlier placement asked; overflow moved to the band and the array's corner; dropped
 compact_final,2026-12-26,5221c92,signoff,101850,0.724,0.000,0.051,6,0,1050658,release 1.3 layout: whole sign-off of signoff/kenora_ec_compact.toml with --record: SIGNOFF PASS (30 passed); die 5868986 um2; power 185.13 mW; dsp_clk insertion 3.221 ns skew 0.496 ns; IR 0.93%; runs/area_1v3.rst
+spare_layout1,2026-12-26,0a25fa6+,final,,0.201,0.000,0.089,3,0,,release 1.4 first layout: 90 islands 2156 cells on a 200 um grid with clusters; flow dsp_clk slack from lane products whose full adders repair left at drive 1
+spare_layout2,2026-12-26,0a25fa6+,final,,0.553,0.000,0.055,15,0,,release 1.4 with a nand2_2 in each cluster: overflow beside the clusters at the dsp_regs and ahb_regs regions' edges
+spare_layout3,2026-12-26,0a25fa6+,final,,0.255,0.000,0.080,9,0,,release 1.4 with clusters 25 um further from the regions: overflow beside a grid island at the dsp_regs region's east edge
+spare_layout4,2026-12-26,0a25fa6+,final,,0.449,0.000,0.083,12,0,,release 1.4 with islands 40 um clear of every region: 88 islands; overflow in the interpolator's cluster and the pass corner
+spare_layout5,2026-12-26,0a25fa6+,final,,0.502,0.000,0.094,6,0,,release 1.4 with grid islands 120 um apart in both directions: 78 islands; sign-off found 50 open spare flop clocks and 2 SRAM input nets over the antenna rule
+spare_layout6,2026-12-26,0a25fa6+,final,,0.601,0.000,0.108,13,0,,release 1.4 with the band's grid islands kept out of the interpolator's cluster: overflow at the cluster's middle with no island near; dropped
+spare_layout7,2026-12-26,0a25fa6+,final,,0.390,0.000,0.098,5,0,,release 1.4 with spare flop clocks tied and the antenna stage: 1 net routed again below met4
+spare_layout8,2026-12-26,0a25fa6+,final,,0.233,0.000,0.114,4,0,,release 1.4 with two islands in each SRAM load strip: 98 islands 2000 cells; spare report passes
+spare_layout9,2026-12-26,4880c1e,signoff,102765,0.626,0.000,0.083,5,0,1056746,release 1.4 with region islands for the ID edit, before the margins: 103 islands 2045 cells 12759 um2; whole sign-off of signoff/kenora_ec_spare.toml with --record: SIGNOFF PASS (30 passed); power 186.29 mW; dsp_clk insertion 3.344 ns skew 0.438 ns; IR 0.93%; runs/spare_1v4.rst
+spare_final,2026-12-26,5003d1e,signoff,103533,0.670,0.000,0.088,5,0,1039849,release 1.4 layout with repair margins of 0.15 ns setup and 0.12 ns hold from the timing correlation: whole sign-off of signoff/kenora_ec_spare.toml with --record: SIGNOFF PASS (30 passed); power 185.08 mW; dsp_clk insertion 3.345 ns skew 0.433 ns; IR 0.92%; runs/spare_1v4.rst
