@@ -8,17 +8,43 @@ ADC sample. It is one flat level, `kenora_ec`, in sky130hd with ten
 512 x 32 SRAMs, 46 echo lanes (138 taps) and three asynchronous clocks
 (dsp_clk 105.984 MHz, cnv_clk 35.328 MHz, hclk 75 MHz).
 
-![Placed kenora_ec, release 1.3](doc/layout_1v3.png)
+![Placed kenora_ec, release 1.4](doc/layout_1v4.png)
 
-The placed release 1.3 design: the 3 x 3 CE SRAM array in the north-west,
+The placed release 1.4 design: the 3 x 3 CE SRAM array in the north-west,
 the history SRAM at the west end of the south strip, the echo lanes in the
 band below the array, the south strip and the east strip, and the keep-out at
-the south-east corner. The picture of the release 1.0 placement, with the
-history SRAM in the east strip, is [doc/layout.png](doc/layout.png).
+the south-east corner, with the spare islands drawn in yellow. The pictures
+of the release 1.3 placement and of the release 1.0 placement, with the
+history SRAM in the east strip, are [doc/layout_1v3.png](doc/layout_1v3.png)
+and [doc/layout.png](doc/layout.png).
 
 ## Status
 
-This is release 1.3, commit 04bf9c8. It is the release 1.2 function in a die
+This is release 1.4, commit 02d3dcf. It is release 1.3 with 2,045 spare
+cells in 103 islands, so that a change after the base masks can be made in
+metal alone. The function, RTL, outline, pins and targets are those of
+release 1.3, and the abstract has the footprint and pins of 1.3. The islands
+are placed and fixed before global placement: a 200 um grid over the
+standard-cell area, clusters of AND-rich islands beside the configuration
+registers and the register port, five small islands inside the register
+port's region and two in each SRAM load strip. Each holds a tie cell and two
+antenna diodes. The plan is derived in the specification's section "Release
+1.4 spare cells", and `make spare-report` checks on the final layout that
+each likely change (a control bit's next state, a synchronous clear of
+`CLIP_COUNT`, the `ID` version, a hold fix at any flop) finds its spares
+within reach at the slow corner. The spares take 12,759 um2, 0.23 points of
+utilization. The layout is the release flow with the settings of
+[flow/spare/](flow/spare/) in its own folder (`make layout-spare`), and its
+sign-off configuration is `signoff/kenora_ec_spare.toml`. The spare list is a
+hand-off view in `handoff/spare/`, and the integration notes say how to use
+it. The flow's and sign-off's timers were set side by side on the 1.4 layout:
+they differ by the extraction alone, and the 1.4 flow repairs with margins
+of 0.15 ns for setup and 0.12 ns for hold that follow from it. Release 1.4
+takes 185.1 mW (estimate), as 1.3 does. The plan as built, the layouts tried, the figures against 1.3 and what
+stays open are in [runs/spare_1v4.rst](runs/spare_1v4.rst), and the verdicts
+and checksums in [runs/release_1.4.rst](runs/release_1.4.rst).
+
+Release 1.3, commit 04bf9c8, is the release 1.2 function in a die
 of 2,762.76 x 2,124.32 um (5,868,986 um2) against the goal of 5,870,000 um2,
 20% smaller than the 7,332,581 um2 of releases 1.0 to 1.2, at 70.8%
 utilization. Its RTL is that of release 1.2, made by `make lp-src`, with no
@@ -88,45 +114,58 @@ layout and its hand-off views and ran its sign-off configuration in full and
 the project's checks on it. From clean clones of the same commit, `make
 signoff-1v2` and `make signoff` rebuilt and signed off releases 1.2, 1.0 and
 1.1 again, each with 0 parts failed, and their final layouts equal the
-released ones byte for byte. The SRAM macros have typical timing and power
+released ones byte for byte. The release 1.4 figures come from `make
+signoff-1v4` run from a clean clone of commit 02d3dcf, which built the
+1.4 layout and its hand-off views and ran its sign-off configuration in full,
+the project's checks and the spare report on it, with 0 parts failed, and
+`signoff run signoff/kenora_ec_spare.toml --release` in the same clone ended
+SIGNOFF PASS. `make signoff`, `make
+signoff-1v2` and `make signoff-1v3` from a clean clone of commit 333104b,
+whose files for releases 1.0 to 1.3 equal those of 02d3dcf but for new
+targets, rebuilt and signed off releases 1.0 to 1.3 again with 0 parts
+failed, and `make layout`, `make eco-layout`, `make layout-lp` and `make
+layout-compact` from a clean clone of 02d3dcf rebuilt the same layouts byte
+for byte ([runs/release_1.4.rst](runs/release_1.4.rst)). The SRAM
+macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst) |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  | sign-off `frozen`, `goals` |
-| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | `make trace-compare` |
-| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact` |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
+| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare` |
+| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | `make spare-report`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
 
 Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
-after the repairs that follow it, that of the 1.2 layout 9 tracks and that of
-the 1.3 layout 6 tracks (see below). The worst paths of each clock are in
+after the repairs that follow it, that of the 1.2 layout 9 tracks, that of
+the 1.3 layout 6 tracks and that of the 1.4 layout 5 tracks (see below). The worst paths of each clock are in
 [runs/timing_paths.rst](runs/timing_paths.rst).
 
 ## What is closed and what is open
@@ -157,6 +196,15 @@ outline, utilization and history SRAM place by argument and fails on a 1.3
 layout with the history SRAM moved into the pass at the array's south-east
 corner (`make check-floorplan-compact-bad`, reviews R24 and R26).
 
+Release 1.4 adds spare cells for metal-only changes, with every 1.3 target
+still met and its sign-off configuration passing in full. `make spare-report`
+finds the spares of each likely change within reach at the slow corner, and
+fails on a 1.4 layout without the islands beside the configuration registers
+(`make spare-report-bad`, reviews R29 to R34). An antenna stage after detailed
+routing routes again any net that the sign-off antenna check reads over a
+rule, because the router's own check passed two SRAM input nets that it
+failed.
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -170,6 +218,18 @@ Three misses of the layout of commit 408c76c are now closed:
 
 Open:
 
+- Global routing of the 1.4 layout ends 5 tracks over its adjusted capacity,
+  in the same places as that of 1.3: two cells in the interpolator's cluster
+  in the band and three at the CE array's south-east macro corner. Detailed
+  routing is clean ([runs/spare_1v4.rst](runs/spare_1v4.rst)).
+- The spare report's reach is a model: Manhattan wire at one capacitance per
+  um with a detour of 1.1. The metal-only change that will use the spares,
+  with its own timing and sign-off, is the next job and was not tried. Kinds
+  held only by the grid and cluster islands are out of reach in the array's
+  channels, where only the load strips hold spares, and 7 flops there take a
+  hold fix only through a delay cell that drives a buffer.
+- The floorplan check measures utilization before the islands exist, so its
+  figure leaves out the spares' 0.23 points.
 - Global routing of the 1.3 layout ends 6 tracks over its adjusted capacity,
   where the plan asks for none (review R27): three cells in the band above
   the history SRAM, inside the interpolator's cluster, and two at the CE
@@ -233,8 +293,9 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff`, `make signoff-1v2`, `make signoff-1v3` | the whole sign-off from a clean clone, in three runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3 |
-| `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 views come from `make handoff-compact` |
+| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4` | the whole sign-off from a clean clone, in four runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3; then the same for release 1.4, with the spare report |
+| `make signoff-all` | the four runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
+| `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 and 1.4 views come from `make handoff-compact` and `make handoff-spare` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
@@ -252,6 +313,10 @@ Open:
 | `make compact-function`, `make signoff-compact`, `make handoff-compact`, `make handoff-views-compact` | the 1.3 configuration's function checks with gate simulation, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/compact/` |
 | `make check-clocks-compact`, `make check-floorplan-compact`, `make check-abutments-compact`, `make scan-shift-compact`, `make reset-x-compact`, `make equiv-compact`, `make check-gating-compact` | the project's checks on the 1.3 layout, the proof of its netlist against the 1.2 RTL, and its SRAM clock pulses against the port accesses |
 | `make wire-table-compact`, `make layout-image-compact` | the wire table of the 1.3 channels and passes in `runs/wire_table_1v3.rst`, and the picture of the 1.3 placement |
+| `make layout-spare` | the layout of release 1.4 to the merged GDS in `build/spare/flow`, from the 1.2 sources, about 3 minutes on 8 threads |
+| `make spare-function`, `make signoff-spare`, `make handoff-spare`, `make handoff-views-spare` | the 1.4 configuration's function checks with gate simulation, its whole sign-off run, and its hand-off views, whose small ones and the spare list go to `handoff/spare/` |
+| `make check-clocks-spare`, `make check-floorplan-spare`, `make check-abutments-spare`, `make scan-shift-spare`, `make reset-x-spare`, `make equiv-spare`, `make check-gating-spare` | the project's checks on the 1.4 layout and the proof of its netlist against the 1.2 RTL |
+| `make spare-report`, `make layout-image-spare` | the spares within reach of each likely change, the nearest spare of each kind over the standard-cell area and the spare list, and the picture of the 1.4 placement with the islands marked |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
@@ -267,23 +332,22 @@ patches and runs the ECO configuration's lock, design, bench, coverage and
 mutants checks on the patched RTL, builds the ECO on the routed 1.0 layout,
 runs the project's checks on the ECO layout, proves its netlist equal to the
 patched RTL and the monitor words' rules, and runs the ECO configuration's
-frozen, routing, parasitics and slack checks on it. For release 1.2, in a
-second sequence beside the first, it runs the 1.2 configuration's lock,
-design, bench, coverage and mutants checks, builds the 1.2 layout to GDS with
-the early sign-off on its placement, runs the project's checks and the proof
-on that layout, and runs the trace comparison and the gating check. After
-them, in the same sequence, it builds the 1.3 layout to GDS with the early
-sign-off on its placement, runs the 1.3 configuration's lock, design, bench,
-gate simulation, coverage and mutants checks, the project's floorplan,
-clock, abutment, reset and scan-shift checks on the 1.3 layout and the proof
-of its netlist. Each of the project's own checks is also run once on a bad
-input. CI leaves to `make signoff-1v3` the whole 1.3 configuration (DRC, LVS,
-power, IR drop, slack and the hand-off views), the 1.3 hand-off views and
-the gating check on the 1.3 layout, as it leaves the whole 1.0 to 1.2
-configurations to `make signoff` and `make signoff-1v2`. A dry run of
-`.ci/run` from a clean clone of commit ac5a595, with an empty HOME, passed
-20 of 20 steps in 44 minutes, the two sequences side by side and a whole
-sign-off of release 1.0 running beside them.
+frozen, routing, parasitics and slack checks on it. In a second sequence
+beside the first, it runs the trace comparison of the 1.1 and 1.2 RTL, builds
+the 1.4 layout to GDS with the early sign-off on its placement, runs the 1.4
+configuration's lock, design, bench, gate simulation, coverage and mutants
+checks, the project's floorplan, clock, abutment, reset and scan-shift checks
+on the 1.4 layout, the proof of its netlist, the spare report and the gating
+check. Each of the project's own checks is also run once on a bad input.
+Every layout does not fit in CI with the 1.4 steps, so CI keeps the 1.0
+layout, the ECO and the 1.4 layout, as the issue of release 1.4 allows. It
+leaves the 1.2 and 1.3 layouts and every check on them to `make signoff-1v2`
+and `make signoff-1v3`, the whole 1.4 configuration (DRC, LVS, power, IR
+drop, slack and the hand-off views) and the 1.4 hand-off views to `make
+signoff-1v4`, and the whole 1.0 and 1.1 configurations to `make signoff`.
+A dry run of `.ci/run` from a clean clone of commit 02d3dcf, with an empty
+HOME, passed 17 of 17 steps in 47 minutes, the two sequences side by side and
+two whole sign-off runs beside them.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -299,6 +363,7 @@ listed in [tools/README.rst](tools/README.rst).
 - [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
 - [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, and in `handoff/compact/` those of the 1.3 layout
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, and in `handoff/spare/` those of the 1.4 layout with its spare list
 - [flow/compact/](flow/compact/): the floorplan, global placement, clock tree and settings of release 1.3
+- [flow/spare/](flow/spare/): the spare islands, the antenna stage and the settings of release 1.4
 - [runs/](runs/): the table of runs and the records of the runs that decided something
