@@ -27,3 +27,6 @@ export ECO_ANTENNA_HOOK ?= tools/hooks/eco_antennas.tcl
 
 # Layers of the 1.4 antenna ECO's nets
 export SPARE_ANTENNA_HOOK ?= tools/hooks/antenna_layers.tcl
+
+# Layers of the release 1.5 nets, held by the layout tool's own command
+export ECO2_LAYER_HOOK ?= tools/hooks/eco2_layers.tcl
