@@ -262,5 +262,8 @@ include wire_table.mk
 # Release 1.4 spare cells
 include spare.mk
 
+# Release 1.5 metal-only change
+include eco2.mk
+
 # Flow against sign-off timing
 include correlation.mk
