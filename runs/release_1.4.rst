@@ -222,3 +222,21 @@ abstract is 2,762.76 x 2,124.32 um, with the pins and supplies of release 1.3.
      - ``978bfdde2e18bd33610fa0782edec244ce53c9311cf20d1c691fb5b25aff7d5f``
 
 The GDS checksum changes with each build through its record dates only.
+
+Layout checksums
+----------------
+
+These are the final DEF and netlist of the 1.4 layout whose hand-off views
+are listed above, as ``make layout-spare`` builds them at 02d3dcf. Release 1.5
+starts from this layout, and its edit first checks both files against this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``6_final.def``
+     - ``fad94833f5faee54f585d2f8794e44fb9d09ab3edbe160a3d2350e2cf419b197``
+   * - ``6_final.v``
+     - ``106d5eee321b480bfefb8cde27bdbe61fb6cd80b4b8873ab0b96f882d9f70d22``
