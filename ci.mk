@@ -1,10 +1,11 @@
 # Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-function ci-eco-function ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff \
-    ci-eco-layout
+CI_STEPS = ci-tables ci-function ci-eco-function ci-eco2-function ci-layout ci-early ci-floorplan ci-checks ci-equiv \
+    ci-signoff ci-eco-layout
 CI_LP_STEPS = ci-lp-function ci-lp-layout ci-lp-checks ci-lp-equiv ci-lp-trace ci-lp-gating
 CI_COMPACT_STEPS = ci-compact-layout ci-compact-function ci-compact-checks ci-compact-equiv
 CI_SPARE_STEPS = ci-spare-layout ci-spare-function ci-spare-checks ci-spare-equiv ci-spare-report ci-spare-gating
+CI_ECO2_STEPS = ci-eco2-layout ci-eco2-checks
 CI_LOG_DIR = build/ci
 
 # Steps of the second sequence
@@ -13,10 +14,10 @@ CI_LOG_DIR = build/ci
 # on them are left to make signoff-1v2 and make signoff-1v3, and can still be run by hand. The 1.4
 # function step runs the 1.2 function checks on the same sources, and the gating check moves to the
 # 1.4 layout.
-CI_SECOND_STEPS = ci-lp-trace $(CI_SPARE_STEPS)
+CI_SECOND_STEPS = ci-lp-trace $(CI_SPARE_STEPS) $(CI_ECO2_STEPS)
 
-.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-all $(CI_STEPS) $(CI_LP_STEPS) \
-        $(CI_COMPACT_STEPS) $(CI_SPARE_STEPS)
+.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v5 signoff-all $(CI_STEPS) $(CI_LP_STEPS) \
+        $(CI_COMPACT_STEPS) $(CI_SPARE_STEPS) $(CI_ECO2_STEPS) ci-eco2-function
 
 # Run every step, even after a failure, and end with the plain count
 # The release 1.2 and 1.4 steps run as a second sequence beside the others, with which they share
@@ -153,6 +154,26 @@ ci-spare-report: layout-spare
 ci-spare-gating: layout-spare
 	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-spare check-gating-spare-bad
 
+# Lock, design list, bench, coverage and mutants of the 1.5 configuration on its RTL, and the proofs
+# of the count's rule and of the one mutant that changes no output, each seen failing on its faults.
+# The hand-placed mutants of the new logic take 20 minutes and are left to make signoff-1v5.
+ci-eco2-function: eco2-src
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco2_ci_function
+	$(MAKE) --no-print-directory -k eco2-monitor-words eco2-monitor-words-bad eco2-mutant-proof eco2-mutant-proof-bad
+
+# The 1.5 edit on the 1.4 layout with its start check, the mask check against 1.4, the spare report of
+# the edit and the slack of its paths with sign-off's parasitics, the proof of the edited netlist
+# against the 1.5 RTL and the project's checks on the 1.5 layout, each check also seen failing on a
+# bad input, and the 1.4 bench seen failing on the edited netlist
+ci-eco2-layout: layout-spare
+	$(MAKE) --no-print-directory eco2-start-check-bad
+	$(MAKE) --no-print-directory SPARE_HOLD=1 eco2-layout
+ci-eco2-checks: layout-spare
+	$(SIGNOFF) run $(ECO2_CONFIG) --only parasitics --out build/signoff_eco2_ci_parasitics
+	$(MAKE) --no-print-directory -k ECO2_HOLD=1 SPARE_HOLD=1 ECO2_PATHS_SIGNOFF=build/signoff_eco2_ci_parasitics \
+	    mask-check mask-check-bad spare-report-eco2 eco2-paths equiv-eco2 eco2-old-bench eco2-old-bench-bad \
+	    check-clocks-eco2 check-abutments-eco2 reset-x-eco2 scan-shift-eco2
+
 # Constraints and taps on the placed layout
 ci-early: signoff-early
 
@@ -243,9 +264,22 @@ signoff-1v4: layout-spare
 	echo "signoff-1v4: $$failed parts failed"; \
 	test $$failed -eq 0
 
+# Release 1.5 from a clean checkout, in the same way, as a run of its own: the 1.4 layout that it
+# starts from, the edit on it, and every check of the 1.5 layout. The gating check reads the
+# workload activity of the whole run.
+signoff-1v5: layout-spare
+	@failed=0; \
+	for part in eco2-layout $(ECO2_SIGNOFF_PARTS); do \
+	    echo "signoff-1v5: $$part"; \
+	    $(MAKE) --no-print-directory $$part ECO2_HOLD=1 SPARE_HOLD=1 \
+	        || { failed=$$((failed + 1)); echo "signoff-1v5: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v5: $$failed parts failed"; \
+	test $$failed -eq 0
+
 # Every release, one run after the other, since DRC has memory for only one whole sign-off at a
 # time. Each run goes ahead after a failure of the one before.
-SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4
+SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v5
 
 signoff-all:
 	@failed=0; \

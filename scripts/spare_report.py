@@ -29,6 +29,8 @@ GROUPS = {
 # one flop of the target bus, "bits A-B" is every flop of that range with one gate each, and
 # "region" is the box of the region that holds the unit's cells. A timed case's decode stands in the
 # island of its inverter and nand2 and drives that nand2 alone, so it needs no reach to the flop.
+# A "series" gate stands between a flop's D pin and its old driver, which then drives out to the spare,
+# so both of its legs must meet the slew limit.
 # The CE control is its run control: path_active, ending, idle_q and the credit counter.
 CASES = [
     {
@@ -60,6 +62,7 @@ CASES = [
                   ("and2", 9, "region"), ("nor2", 4, "region"), ("inverter", 2, "region"),
                   ("buf_2 or buf_4", 4, "region")],
         "region_and2": 50,
+        "series": [("and2", "bits 1-31"), ("mux2", "bit 0")],
     },
     {
         "name": "id_version",
@@ -91,6 +94,8 @@ RULES = {
     "scan pins": "no spare flop with a scan pin",
     "netlist": "the netlist holds the same spares and pins",
 }
+EDIT_RULE = ("edit", "every pin of the edit list on its net after, in the DEF and the netlist")
+BASE_RULE = ("base list", "every spare of the base list in its place with its kind, and no other")
 
 
 class InputError(Exception):
@@ -236,10 +241,10 @@ def output_pins(cell):
     return [name for name, pin in cell["pins"].items() if pin["direction"] == "output" and pin["arcs"]]
 
 
-def reach_of(cell, limit, slew):
+def reach_of(cell, limit, slew, pins=None):
     """Largest load on the worst output at which the transition stays within limit, and what binds."""
     best = None
-    for name in output_pins(cell):
+    for name in pins or output_pins(cell):
         pin = cell["pins"][name]
         loads = sorted({load for arc in pin["arcs"] for key in ("rise_transition", "fall_transition")
                         if key in arc for load in arc[key]["load"]})
@@ -257,6 +262,10 @@ def reach_of(cell, limit, slew):
         if best is None or value[0] < best[0]:
             best = (value[0], value[1], name)
     return best
+
+
+def input_cap(cell):
+    return max(pin["capacitance"] for pin in cell["pins"].values() if pin["direction"] == "input")
 
 
 # LEF
@@ -314,7 +323,7 @@ def def_statements(handle, first_line):
 
 def read_def(path):
     design = {"units": None, "die": None, "rows": [], "components": {}, "regions": {}, "groups": {},
-              "hard_blockages": [], "nets": {}}
+              "hard_blockages": [], "nets": {}, "wires": {}}
     point = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     seen = set()
     try:
@@ -374,7 +383,7 @@ def read_def(path):
                                                               for value in pair))
             elif key == "NETS":
                 seen.add(key)
-                read_nets(handle, line, design["nets"])
+                read_nets(handle, line, design["nets"], design["wires"])
     for section in ("COMPONENTS", "NETS"):
         if section not in seen:
             raise InputError(f"DEF {path} has no {section} section")
@@ -383,9 +392,11 @@ def read_def(path):
     return design
 
 
-def read_nets(handle, first_line, nets):
-    """Read the connections of each net, which stand before its first '+', and skip its wires."""
+def read_nets(handle, first_line, nets, wires):
+    """Read the connections of each net, which stand before its first '+', and the length of its
+    routed wire on each layer in database units."""
     connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    segment = re.compile(r"\b(li1|met\d)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
     name = None
     text = ""
     in_wires = False
@@ -407,6 +418,12 @@ def read_nets(handle, first_line, nets):
             if plus or head.rstrip().endswith(";"):
                 nets[name] = [(unescape(inst), unescape(pin)) for inst, pin in connection.findall(head.rstrip(" ;"))]
                 in_wires = True
+                line = text
+        if in_wires:
+            for layer, x1, y1, x2, y2 in segment.findall(line):
+                length = (0 if x2 == "*" else abs(int(x2) - int(x1))) + (0 if y2 == "*" else abs(int(y2) - int(y1)))
+                lengths = wires.setdefault(name, {})
+                lengths[layer] = lengths.get(layer, 0) + length
         if stripped.endswith(";"):
             name = None
     raise InputError(f"DEF ends inside the section that starts with '{first_line.strip()}'")
@@ -452,6 +469,36 @@ def read_rc(path):
     return {layer: layers[layer] for layer in wanted}
 
 
+def read_spef(path):
+    """Total capacitance of each net in fF, from a SPEF file of extracted parasitics."""
+    names = {}
+    caps = {}
+    scale = 1.0
+    try:
+        with open(path) as handle:
+            in_map = False
+            for line in handle:
+                if line.startswith("*C_UNIT"):
+                    value, unit = line.split()[1:3]
+                    scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+                elif line.startswith("*NAME_MAP"):
+                    in_map = True
+                elif in_map and line.startswith("*") and not line.startswith("*D_NET"):
+                    parts = line.split(None, 1)
+                    if len(parts) == 2 and parts[0][1:].isdigit():
+                        names[parts[0]] = unescape(parts[1].strip())
+                    elif not parts[0][1:].isdigit():
+                        in_map = False
+                if line.startswith("*D_NET"):
+                    _, key, total = line.split()[:3]
+                    caps[names.get(key, unescape(key))] = float(total) * scale
+    except (OSError, ValueError, KeyError) as error:
+        raise InputError(f"cannot read parasitics {path}: {error}")
+    if not caps:
+        raise InputError(f"{path} holds no net")
+    return caps
+
+
 def read_slew_limit(path):
     try:
         with open(path) as handle:
@@ -488,15 +535,23 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def span(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
 # Spares and their rules
 def spare_island(name):
     match = re.fullmatch(r"spare_(.+)_(\d+)", name)
     return match.group(1) if match else None
 
 
-def check_rules(design, masters, netlist):
-    """Return the broken rules as (rule, detail) and the islands."""
+def check_rules(design, masters, netlist, edit=None):
+    """Return the broken rules as (rule, detail) and the islands. The pins of an edit list are exempt from
+    the tie, open and functional net rules and must carry their net after instead."""
     failures = []
+    changed = {(row["instance"], row["pin"]): row["after"] for row in edit or []}
     components = design["components"]
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
     islands = {}
@@ -523,7 +578,7 @@ def check_rules(design, masters, netlist):
         if match is None:
             for inst, pin in spare_pins:
                 direction = masters[spares[inst]["master"]]["pins"].get(pin, {}).get("direction", "")
-                if direction == "OUTPUT" and len(pins) == 1:
+                if (direction == "OUTPUT" and len(pins) == 1) or (inst, pin) in changed:
                     continue
                 failures.append(("functional nets", f"{inst}/{pin}: on functional net {net}"))
             continue
@@ -532,7 +587,9 @@ def check_rules(design, masters, netlist):
         drivers = []
         for inst, pin in pins:
             if inst == "PIN" or inst not in spares or spare_island(inst) != island:
-                failures.append(("functional nets", f"tie net {net}: holds {inst}/{pin}, which is not of island {island}"))
+                if changed.get((inst, pin)) != net:
+                    failures.append(("functional nets", f"tie net {net}: holds {inst}/{pin}, which is not of island "
+                                                        f"{island}"))
                 continue
             master = spares[inst]["master"]
             direction = masters[master]["pins"].get(pin, {}).get("direction", "")
@@ -557,6 +614,8 @@ def check_rules(design, masters, netlist):
                 if info["use"] in ("POWER", "GROUND") or kind == "conb_1":
                     continue
                 net = pin_net.get((name, pin))
+                if (name, pin) in changed:
+                    continue
                 if info["direction"] == "INPUT":
                     level = "hi" if pin in ("RESET_B", "SET_B") else "lo"
                     expected = f"spare_{island}_{level}"
@@ -585,9 +644,107 @@ def check_rules(design, masters, netlist):
             failures.append(("netlist", f"{name}: in the netlist, not in the DEF"))
         if not name.startswith("spare_"):
             for pin, net in cell["pins"].items():
-                if net.startswith("spare_"):
+                if net.startswith("spare_") and changed.get((name, pin)) != net:
                     failures.append(("functional nets", f"{name}/{pin}: functional cell on spare net {net} in the netlist"))
+
+    # Pins of the edit on their net after, in the DEF and the netlist
+    if edit is not None:
+        all_pins = {pin: net for net, pins in design["nets"].items() for pin in pins}
+        for row in edit:
+            name, pin, after = row["instance"], row["pin"], row["after"]
+            where = f"line {row['line']}: {name}/{pin}"
+            component = components.get(name)
+            if component is None:
+                failures.append(("edit", f"{where}: no such instance in the DEF"))
+                continue
+            kind = component["master"].removeprefix(LIBRARY_PREFIX)
+            if kind != row["master"]:
+                failures.append(("edit", f"{where}: {kind} in the DEF, {row['master']} in the list"))
+            island = spare_island(name) if name.startswith("spare_") else "-"
+            if island != row["island"]:
+                failures.append(("edit", f"{where}: island {island} in the DEF, {row['island']} in the list"))
+            if pin not in masters[component["master"]]["pins"]:
+                failures.append(("edit", f"{where}: {kind} has no pin {pin}"))
+                continue
+
+            # A spare starts from its tie net or an open output
+            if name in spares and kind != "conb_1":
+                direction = masters[component["master"]]["pins"][pin]["direction"]
+                level = "hi" if pin in ("RESET_B", "SET_B") else "lo"
+                start = f"spare_{island}_{level}" if direction == "INPUT" else "-"
+                if row["before"] != start:
+                    failures.append(("edit", f"{where}: net before {row['before']}, but a spare pin starts on {start}"))
+            expected = None if after == "-" else after
+            if all_pins.get((name, pin)) != expected:
+                failures.append(("edit", f"{where}: on {all_pins.get((name, pin)) or 'no net'} in the DEF, "
+                                         f"{after} in the list"))
+            cell = netlist.get(name)
+            if cell is None:
+                failures.append(("edit", f"{where}: no such instance in the netlist"))
+            elif (cell["pins"].get(pin) or None) != expected:
+                failures.append(("edit", f"{where}: on {cell['pins'].get(pin) or 'no net'} in the netlist, "
+                                         f"{after} in the list"))
     return failures, islands
+
+
+# Spares against the list of the layout before the edit, which must all stay
+def compare_list(path, spares, units):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read spare list {path}: {error}")
+    failures = []
+    listed = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) not in (6, 7):
+            raise InputError(f"{path}:{number}: expected instance, kind, island, x, y and orientation")
+        name, kind, _, x, y, orient = words[:6]
+        listed.add(name)
+        component = spares.get(name)
+        if component is None:
+            failures.append(f"{name}: in {path}, not in the DEF")
+            continue
+        here = (component["master"].removeprefix(LIBRARY_PREFIX), f"{component['x'] / units:.3f}",
+                f"{component['y'] / units:.3f}", component["orient"])
+        if here != (kind, x, y, orient):
+            failures.append(f"{name}: {' '.join(here)} in the DEF, {kind} {x} {y} {orient} in {path}")
+    if not listed:
+        raise InputError(f"spare list {path} holds no spares")
+    failures += [f"{name}: in the DEF, not in {path}" for name in sorted(set(spares) - listed)]
+    return failures
+
+
+# Edit list of a metal-only change, one changed pin a row
+def read_edit(path):
+    rows = []
+    seen = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read edit list {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 6 or not all(fields):
+            raise InputError(f"{path}:{number}: expected six tab-separated fields (instance, master, island, pin, "
+                             f"net before, net after), got '{line.strip()[:80]}'")
+        instance, master, island, pin, before, after = (field.lstrip("\\") for field in fields)
+        if master.startswith(LIBRARY_PREFIX):
+            raise InputError(f"{path}:{number}: master {master} carries the library prefix")
+        if (instance, pin) in seen:
+            raise InputError(f"{path}:{number}: {instance}/{pin} is listed again, first on line {seen[(instance, pin)]}")
+        seen[(instance, pin)] = number
+        rows.append({"instance": instance, "master": master, "island": island, "pin": pin, "before": before,
+                     "after": after, "line": number})
+    if not rows:
+        raise InputError(f"edit list {path} holds no rows")
+    return rows
 
 
 # Matching of needs to spares, each spare used once
@@ -624,10 +781,26 @@ def main():
     parser.add_argument("--detour", type=float, default=1.1, help="routed length over Manhattan distance")
     parser.add_argument("--grid-pitch", type=float, default=100.0, help="um")
     parser.add_argument("--halo", type=float, default=5.0, help="SRAM halo, um")
+    parser.add_argument("--spef", help="extracted parasitics of a routed layout at the slow corner, for the nets "
+                        "of an edit")
     parser.add_argument("--report")
     parser.add_argument("--list", dest="list_file")
     parser.add_argument("--list-only", action="store_true", help="write the spare list from the DEF alone")
+    parser.add_argument("--edit", help="edit list of a layout whose spares are used, tab-separated: instance, "
+                                       "master, island or '-', pin, net before, net after")
+    parser.add_argument("--branch", action="append", default=[], metavar="NET=INSTANCE[/PIN]",
+                        help="an existing net that gains a branch to an input of a spare, once a branch")
+    parser.add_argument("--base-list", help="spare list of the layout before the edit")
+    parser.add_argument("--first-leg", choices=("kept", "rerouted"), default="kept",
+                        help="load of a counter bit's old D driver: its net as it stands with a branch to the "
+                             "spare, or its net without the flop's D pin rerouted to the spare")
+    parser.add_argument("--cut-bits", default="", metavar="N,M",
+                        help="counter bits that the edit carries by a cut one gate further up")
     args = parser.parse_args()
+    try:
+        args.cut_bits = {int(bit) for bit in args.cut_bits.replace(",", " ").split()}
+    except ValueError:
+        parser.error(f"--cut-bits {args.cut_bits}: expected bit numbers separated by commas")
     if args.list_only:
         if not args.list_file:
             parser.error("--list-only needs --list")
@@ -680,7 +853,13 @@ class Report:
             if unnamed or unplaced:
                 raise InputError(f"{len(unnamed)} spares without an island in their name and {len(unplaced)} "
                                  f"unplaced, such as {(unnamed + unplaced)[0]}")
-            write_list(args.list_file, spares, design["units"])
+            used = None
+            if args.edit:
+                used = {row["instance"] for row in read_edit(args.edit) if row["instance"].startswith("spare_")}
+                unknown = sorted(used - set(spares))
+                if unknown:
+                    raise InputError(f"the edit list names spares that the DEF lacks, such as {unknown[0]}")
+            write_list(args.list_file, spares, design["units"], used)
             say(f"wrote {args.list_file} with {len(spares)} spares")
             return 0
 
@@ -695,6 +874,9 @@ class Report:
         self.layout = Layout(design, self.masters)
         rc = read_rc(args.rc)
         slew_limit = read_slew_limit(args.sdc)
+        self.slew_limit = slew_limit
+        self.limit_loads = {}
+        self.pin_net = {pin: net for net, pins in design["nets"].items() for pin in pins}
         used = {component["master"] for component in design["components"].values()}
         reference_flop = LIBRARY_PREFIX + "dfxtp_1"
         say(f"reading {args.liberty} for {len(used)} masters")
@@ -716,6 +898,8 @@ class Report:
 
         # Wire per um: the mean capacitance and the highest resistance of met1 to met4
         self.wire_cap = sum(cap for cap, _ in rc.values()) / len(rc) * args.detour
+        self.layer_cap = {layer: cap for layer, (cap, _) in rc.items()}
+        self.spef = read_spef(args.spef) if args.spef else None
         self.wire_res = max(res for _, res in rc.values()) * args.detour
 
         self.out(f"Spare cells of {args.def_file}")
@@ -743,11 +927,20 @@ class Report:
         self.out()
         self.table(["kind", "C_reach fF", "reach um", "limited by", "slew at C_reach ns"], rows)
 
+        # Spares taken by an edit are not free for the cases
+        self.edit = None
+        self.used = set()
+        if args.edit:
+            say(f"reading {args.edit}")
+            self.edit = read_edit(args.edit)
+            self.used = {row["instance"] for row in self.edit if row["instance"] in spares}
+            say(f"{len(self.edit)} changed pins, {len(self.used)} spares used")
         self.by_group = {group: sorted(name for name in spares if spares[name]["master"] in self.reach
-                                       and re.fullmatch(pattern, self.kind_of(name)))
+                                       and name not in self.used and re.fullmatch(pattern, self.kind_of(name)))
                          for group, pattern in GROUPS.items()}
         self.flops = sorted(name for name, component in design["components"].items()
                             if not name.startswith("spare_") and library.get(component["master"], {}).get("flop"))
+        self.flop_names = set(self.flops)
         unplaced = [name for name in self.flops if name not in self.layout.centres]
         if unplaced:
             raise InputError(f"{len(unplaced)} flops are not placed, such as {unplaced[0]}")
@@ -765,10 +958,35 @@ class Report:
             self.out(f"Case {case['name']}: {case['title']}")
             self.out()
             self.out(f"Targets: {len(targets)} flops matching {' '.join(case['targets'])}.")
-            passed = self.bus_case(case, targets) if "bus" in case else self.flop_case(case, targets)
+            if "bus" in case and self.edit is not None:
+                passed = self.edit_case(case, targets)
+            elif "bus" in case:
+                passed = self.bus_case(case, targets)
+            else:
+                passed = self.flop_case(case, targets)
+            # Once an edit has used spares, the other cases tell what is left for a later change
+            if self.edit is not None and "bus" not in case:
+                summary.append([case["name"], "pass" if passed else "short after the edit"])
+                continue
             summary.append([case["name"], "pass" if passed else "FAIL"])
             if not passed:
                 failed.append(case["name"])
+
+        # Existing nets that gain a branch to a spare
+        if args.branch:
+            say("branches")
+            passed = self.branch_check(args.branch)
+            summary.append(["branches", "pass" if passed else "FAIL"])
+            if not passed:
+                failed.append("branches")
+
+        # Every net that the edit connects
+        if self.edit is not None:
+            say("nets of the edit")
+            passed = self.edit_nets()
+            summary.append(["edit nets", "pass" if passed else "FAIL"])
+            if not passed:
+                failed.append("edit nets")
 
         # Grid over the standard-cell area
         say("grid")
@@ -776,15 +994,25 @@ class Report:
 
         # Rules of the islands
         say("rules")
-        failures, islands = check_rules(design, self.masters, self.netlist)
-        self.out(f"Island rules: {len(islands)} islands, {len(spares)} spares")
+        failures, islands = check_rules(design, self.masters, self.netlist, self.edit)
+        rules = dict(RULES)
+        if args.base_list:
+            rules[BASE_RULE[0]] = BASE_RULE[1]
+            failures += [(BASE_RULE[0], detail) for detail in compare_list(args.base_list, spares, design["units"])]
+        if self.edit is not None:
+            rules[EDIT_RULE[0]] = EDIT_RULE[1]
+            self.out(f"Island rules: {len(islands)} islands, {len(spares)} spares, {len(self.used)} of them used by "
+                     f"the edit. The pins of the edit list are exempt from the rules 'tied inputs', 'open outputs' "
+                     f"and 'functional nets', and must carry the net after of the list.")
+        else:
+            self.out(f"Island rules: {len(islands)} islands, {len(spares)} spares")
         self.out()
         rows = []
-        for rule in RULES:
+        for rule in rules:
             broken = [detail for name, detail in failures if name == rule]
-            rows.append([rule, RULES[rule], len(broken), "pass" if not broken else "FAIL"])
+            rows.append([rule, rules[rule], len(broken), "pass" if not broken else "FAIL"])
         self.table(["rule", "meaning", "broken", "result"], rows)
-        for rule in RULES:
+        for rule in rules:
             broken = [detail for name, detail in failures if name == rule]
             for detail in broken[:10]:
                 self.out(f"FAIL  rule {rule}: {detail}")
@@ -798,7 +1026,7 @@ class Report:
 
         # Spare list
         if args.list_file:
-            write_list(args.list_file, spares, design["units"])
+            write_list(args.list_file, spares, design["units"], self.used if self.edit is not None else None)
             say(f"wrote {args.list_file}")
 
         self.table(["check", "result"], summary)
@@ -915,6 +1143,84 @@ class Report:
         self.out()
         return passed
 
+    # Nets as they stand, with new branches
+    def net_ends(self, net):
+        pins = self.design["nets"].get(net)
+        if pins is None:
+            raise InputError(f"net {net} is not in the DEF")
+        driver = None
+        sinks = []
+        for inst, pin in pins:
+            if inst == "PIN":
+                raise InputError(f"net {net} holds the port {pin}, which the load estimate does not model")
+            master = self.design["components"][inst]["master"]
+            if self.masters[master]["pins"].get(pin, {}).get("direction", "") == "OUTPUT":
+                if driver is not None:
+                    raise InputError(f"net {net} has two drivers, {driver[0]}/{driver[1]} and {inst}/{pin}")
+                driver = (inst, pin, master)
+            else:
+                sinks.append((inst, pin, master))
+        if driver is None or not self.library.get(driver[2], {}).get("pins", {}).get(driver[1], {}).get("arcs"):
+            raise InputError(f"net {net} has no driver with a Liberty timing arc")
+        return driver, sinks
+
+    def pin_cap(self, master, pin):
+        cell = self.library.get(master)
+        if cell is None or pin not in cell["pins"]:
+            raise InputError(f"no Liberty capacitance for {master}/{pin}")
+        return cell["pins"][pin]["capacitance"]
+
+    def limit_load(self, master, pin):
+        key = (master, pin)
+        if key not in self.limit_loads:
+            self.limit_loads[key] = reach_of(self.library[master], self.slew_limit, self.args.input_slew, [pin])[0]
+        return self.limit_loads[key]
+
+    def driver_slew(self, driver, load):
+        return worst(self.library[driver[2]], driver[1], ("rise_transition", "fall_transition"),
+                     self.args.input_slew, load)
+
+    # The wire of a net is the span of its cells' centres. A new branch is wired from the nearest of them.
+    def net_state(self, net, drop=None):
+        driver, sinks = self.net_ends(net)
+        sinks = [sink for sink in sinks if sink[:2] != drop]
+        points = [self.layout.centres[driver[0]]] + [self.layout.centres[inst] for inst, _, _ in sinks]
+        length = span(points)
+        wire = self.wire_cap * length
+        # On a routed layout an edit's net is measured on its own wire, layer by layer
+        routed = self.design["wires"].get(net) if self.edit is not None and drop is None else None
+        if self.spef is not None and self.edit is not None and drop is None:
+            if net not in self.spef:
+                raise InputError(f"net {net} has no parasitics in {self.args.spef}")
+            length = sum(routed.values()) / self.design["units"] if routed else length
+            wire = self.spef[net]
+        elif routed:
+            units = self.design["units"]
+            length = sum(routed.values()) / units
+            wire = sum(value / units * self.layer_cap.get(layer, self.wire_cap) for layer, value in routed.items())
+        load = wire + sum(self.pin_cap(master, pin) for _, pin, master in sinks)
+        return {"net": net, "driver": driver, "points": points, "pins": len(sinks) + 1, "length": length,
+                "load": load, "limit": self.limit_load(driver[2], driver[1]), "rerouted": drop is not None}
+
+    def branch(self, state, instance, pin_cap):
+        length = min(manhattan(point, self.layout.centres[instance]) for point in state["points"])
+        load = state["load"] + self.wire_cap * length + pin_cap
+        return length, load, self.driver_slew(state["driver"], load)
+
+    # Whole wire, load and slew of the old driver's net once it also drives the spare
+    def first_leg(self, state, spare):
+        pin_cap = input_cap(self.library[self.spares[spare]["master"]])
+        if state["rerouted"]:
+            length = span(state["points"] + [self.layout.centres[spare]])
+            load = state["load"] + self.wire_cap * (length - state["length"]) + pin_cap
+            return length, load, self.driver_slew(state["driver"], load)
+        added, load, slew = self.branch(state, spare, pin_cap)
+        return state["length"] + added, load, slew
+
+    def second_leg(self, spare, point, pin_cap):
+        load = self.load_at(spare, point, pin_cap)
+        return manhattan(self.layout.centres[spare], point), load, self.slew_at(spare, load)
+
     # Gates for each bit of a bus and for the unit's decode, each spare used once
     def bus_case(self, case, targets):
         layout = self.layout
@@ -957,30 +1263,51 @@ class Report:
             bit = int(anchor.split()[1])
             return [(f"bit {bit}", bits[bit])]
 
-        passed = True
+        # Old D net of each bit whose gate goes in series
+        series = set(case.get("series", []))
+        old = {}
+        for group, anchor in series:
+            for label, flop in anchors(anchor):
+                drop = (flop, "D") if self.args.first_leg == "rerouted" else None
+                old[label] = self.net_state(self.d_net(flop), drop)
+
+        def match(both_legs):
+            result = {}
+            for group in dict.fromkeys(need[0] for need in case["needs"]):
+                slots = []
+                candidates = {}
+                for _, count, anchor in (need for need in case["needs"] if need[0] == group):
+                    copies = 1 if anchor.startswith("bits ") else count
+                    for label, flop in anchors(anchor):
+                        for copy in range(copies):
+                            slot = (anchor, label, flop, copy)
+                            slots.append(slot)
+                            found = [spare for spare in self.by_group[group]
+                                     if self.in_reach(spare, anchor_point(spare, flop), pin_cap)]
+                            if both_legs and (group, anchor) in series:
+                                state = old[label]
+                                found = [spare for spare in found if self.first_leg(state, spare)[1] <= state["limit"]]
+                            found.sort(key=lambda spare: (manhattan(layout.centres[spare],
+                                                                    anchor_point(spare, flop)), spare))
+                            candidates[slot] = found
+                result[group] = (slots, candidates, match_needs(slots, candidates))
+            return result
+
+        single = match(False)
+        double = match(True)
+
+        # Table of kinds, by the spare's own leg as release 1.4 counts it and by both legs
+        single_passed = True
         rows = []
         failures = []
-        for group in dict.fromkeys(need[0] for need in case["needs"]):
-            needs = [need for need in case["needs"] if need[0] == group]
-            slots = []
-            candidates = {}
-            for _, count, anchor in needs:
-                targets_of_anchor = anchors(anchor)
-                copies = 1 if anchor.startswith("bits ") else count
-                for label, flop in targets_of_anchor:
-                    for copy in range(copies):
-                        slot = (anchor, label, flop, copy)
-                        slots.append(slot)
-                        found = [spare for spare in self.by_group[group]
-                                 if self.in_reach(spare, anchor_point(spare, flop), pin_cap)]
-                        found.sort(key=lambda spare: (manhattan(layout.centres[spare], anchor_point(spare, flop)),
-                                                      spare))
-                        candidates[slot] = found
-            assignment = match_needs(slots, candidates)
-            for _, count, anchor in needs:
+        for group, (slots, candidates, assignment) in single.items():
+            _, double_candidates, double_assignment = double[group]
+            for _, count, anchor in (need for need in case["needs"] if need[0] == group):
                 anchor_slots = [slot for slot in slots if slot[0] == anchor]
                 matched = [slot for slot in anchor_slots if slot in assignment]
                 within = {spare for slot in anchor_slots for spare in candidates[slot]}
+                both_within = {spare for slot in anchor_slots for spare in double_candidates[slot]}
+                both_matched = [slot for slot in anchor_slots if slot in double_assignment]
                 worst_slot = min(anchor_slots, key=lambda slot: (len(candidates[slot]), slot[1]))
                 spare = assignment.get(worst_slot)
                 if spare:
@@ -988,16 +1315,18 @@ class Report:
                 else:
                     detail = f"{worst_slot[1]}: none left within reach"
                 ok = len(matched) == count
-                rows.append([group, anchor, count, len(within), len(matched), "pass" if ok else "FAIL", detail])
+                both = [len(both_within), len(both_matched)] if (group, anchor) in series else ["-", "-"]
+                rows.append([group, anchor, count, len(within), len(matched), *both, "pass" if ok else "FAIL",
+                             detail])
                 if not ok:
-                    passed = False
+                    single_passed = False
                     lacking = sorted({slot[1] for slot in anchor_slots if slot not in assignment},
                                      key=lambda label: (len(label), label))
                     failures.append(f"FAIL  case {case['name']}: {group} for {anchor}, {len(matched)} of {count} "
                                     f"assigned within reach, none left for {', '.join(lacking[:6])}"
                                     f"{' and more' if len(lacking) > 6 else ''}")
-        self.table(["kind", "for", "needed", "within reach", "assigned", "result", "worst target: spare, load, slew"],
-                   rows)
+        self.table(["kind", "for", "needed", "own leg within reach", "own leg assigned", "both legs within reach",
+                    "both legs assigned", "own leg result", "worst target: spare, load, slew"], rows)
 
         # Clear-capable spares within reach of the region
         region_and2 = [spare for spare in self.by_group["and2"]
@@ -1007,12 +1336,304 @@ class Report:
                  f"at least {case['region_and2']} needed: {'pass' if enough else 'FAIL'}")
         self.out()
         if not enough:
-            passed = False
+            single_passed = False
             failures.append(f"FAIL  case {case['name']}: {len(region_and2)} and2 within reach of region "
                             f"{region_name}, {case['region_and2']} needed")
+        self.out(f"Rule of the spare's own leg alone, as release 1.4 counted it: {'pass' if single_passed else 'FAIL'}")
+        self.out()
+        passed = single_passed
+
+        # Spares left for the first leg through a buffer
+        taken = {spare for _, _, assignment in double.values() for spare in assignment.values()}
+        free_buffers = [spare for spare in self.by_group["buffer"] if spare not in taken]
+        verdicts = {}
+        for group, anchor in sorted(series, key=lambda item: item[1]):
+            slots, _, assignment = double[group]
+            for slot in sorted((slot for slot in slots if slot[0] == anchor), key=lambda slot: int(slot[1][4:])):
+                label, flop = slot[1], slot[2]
+                if slot in assignment:
+                    verdicts[label] = (group, flop, "direct", assignment[slot], None)
+                    continue
+                state = old[label]
+                point = layout.centres[flop]
+                gates = [spare for spare in self.by_group[group]
+                         if spare not in taken and self.in_reach(spare, point, pin_cap)]
+                buffers = [spare for spare in free_buffers
+                           if spare not in taken and self.first_leg(state, spare)[1] <= state["limit"]]
+                best = None
+                for gate in gates:
+                    gate_pin = input_cap(self.library[self.spares[gate]["master"]])
+                    for buffer in buffers:
+                        if not self.in_reach(buffer, layout.centres[gate], gate_pin):
+                            continue
+                        length = (self.first_leg(state, buffer)[0] + manhattan(layout.centres[buffer],
+                                                                                layout.centres[gate])
+                                  + manhattan(layout.centres[gate], point))
+                        key = (length, gate, buffer)
+                        if best is None or key < best:
+                            best = key
+                if best:
+                    taken.update(best[1:])
+                    verdicts[label] = (group, flop, "buffer", best[1], best[2])
+                    continue
+
+                # Show the free gate with the lightest first leg, or else the nearest gate of all
+                if gates:
+                    closest = min(gates, key=lambda spare: (self.first_leg(state, spare)[1], spare))
+                else:
+                    closest = self.nearest(self.by_group[group], point)
+                if closest is None:
+                    raise InputError(f"case {case['name']}: the layout has no {group} spare")
+                verdict = "cut" if int(label[4:]) in self.args.cut_bits else "FAIL"
+                verdicts[label] = (group, flop, verdict, closest, None)
+
+        # Both legs of each bit
+        if self.args.first_leg == "rerouted":
+            first = "the load of its net rerouted without the flop's D pin, its wire the span of the driver, its " \
+                    "other pins and the spare"
+        else:
+            first = "the load of its net as it stands, the flop's D pin included, and a new wire from the nearest " \
+                    "pin of that net to the spare's input"
+        self.out(f"Both legs of each bit at the slow corner, with an input slew of {self.args.input_slew:.2f} ns on "
+                 f"every driver. Leg 1 is the bit's old D driver with {first}. Its length is the whole wire of "
+                 f"that net. Leg 2 is the spare to the flop's D pin. A buffer spare may take leg 1 where no gate "
+                 f"gives both legs, the shortest such path being taken.")
+        self.out()
+        rows = []
+        lacking = []
+        notes = []
+        for label in sorted(verdicts, key=lambda label: int(label[4:])):
+            group, flop, verdict, spare, buffer = verdicts[label]
+            state = old[label]
+            driver = state["driver"]
+            point = layout.centres[flop]
+            leg2 = self.second_leg(spare, point, pin_cap)
+            if buffer:
+                leg1 = self.first_leg(state, buffer)
+                gate_pin = input_cap(self.library[self.spares[spare]["master"]])
+                link_length = manhattan(layout.centres[buffer], layout.centres[spare])
+                link_slew = self.slew_at(buffer, self.load_at(buffer, layout.centres[spare], gate_pin))
+                through = [f"{buffer} ({self.kind_of(buffer)})", f"{link_length:.0f}", f"{link_slew:.3f}"]
+            else:
+                leg1 = self.first_leg(state, spare)
+                through = ["-", "-", "-"]
+            rows.append([label[4:], driver[0], driver[2].removeprefix(LIBRARY_PREFIX), f"{state['limit']:.1f}",
+                         spare, self.kind_of(spare), spare_island(spare), f"{leg1[0]:.0f}", f"{leg1[1]:.1f}",
+                         f"{leg1[2]:.3f}", *through, f"{leg2[0]:.0f}", f"{leg2[2]:.3f}", verdict])
+            if verdict == "FAIL":
+                over = leg1[1] - state["limit"]
+                lacking.append(label[4:])
+                if self.in_reach(spare, point, pin_cap):
+                    shortfall = f"best free {group} {spare}, leg 1 {leg1[1]:.1f} fF against {state['limit']:.1f} fF, " \
+                                f"{over:.1f} fF over"
+                else:
+                    shortfall = f"no free {group} within reach of the flop, nearest {spare} at {leg2[0]:.0f} um"
+                failures.append(f"FAIL  case {case['name']}: bit {label[4:]} ({driver[2].removeprefix(LIBRARY_PREFIX)} "
+                                f"{driver[0]}): nothing carries it, {shortfall}")
+            if verdict != "direct":
+                notes.append(f"Bit {label[4:]}: a cut one gate further up would start at {self.upstream(driver)}.")
+        self.table(["bit", "old driver", "kind", "limit fF", "spare", "kind", "island", "leg 1 um", "leg 1 fF",
+                    "leg 1 ns", "buffer", "buffer to spare um", "buffer leg ns", "leg 2 um", "leg 2 ns", "verdict"],
+                   rows)
+        counts = {verdict: sum(1 for entry in verdicts.values() if entry[2] == verdict)
+                  for verdict in ("direct", "buffer", "cut", "FAIL")}
+        self.out(f"Both legs: {counts['direct']} bits direct, {counts['buffer']} through a buffer, "
+                 f"{counts['cut']} by a cut further up as given with --cut-bits, {counts['FAIL']} carried by nothing. "
+                 f"A cut further up is not estimated here, and the nets of its edit are checked with --edit.")
+        self.out()
+        for note in notes:
+            self.out(note)
+        if notes:
+            self.out()
+        if lacking:
+            passed = False
+            failures.append(f"FAIL  case {case['name']}: both legs within the slew limit for no spare at bits "
+                            f"{', '.join(lacking)}")
         for line in failures:
             self.out(line)
         self.out(f"Case {case['name']}: {'pass' if passed else 'FAIL'}")
+        self.out()
+        return passed
+
+    def d_net(self, flop):
+        net = self.pin_net.get((flop, "D"))
+        if net is None:
+            raise InputError(f"no net on {flop}/D")
+        return net
+
+    # Drivers of the old driver's inputs, where a cut one gate further up would start
+    def upstream(self, driver):
+        parts = []
+        for pin, info in sorted(self.masters[driver[2]]["pins"].items()):
+            if info["direction"] != "INPUT" or info["use"] in ("POWER", "GROUND"):
+                continue
+            net = self.pin_net.get((driver[0], pin))
+            if net is None:
+                parts.append(f"{pin} on no net")
+                continue
+            try:
+                state = self.net_state(net)
+            except InputError as error:
+                parts.append(f"{pin} on {net} ({error})")
+                continue
+            source = state["driver"]
+            parts.append(f"{pin} on {net} from {source[0]}/{source[1]} ({source[2].removeprefix(LIBRARY_PREFIX)}, "
+                         f"{state['load']:.1f} of {state['limit']:.1f} fF)")
+        return "; ".join(parts) or "no input"
+
+    # Existing nets with a new branch to a spare input, each branch wired from the nearest pin of the net
+    def branch_check(self, requests):
+        branches = {}
+        for request in requests:
+            net, equals, target = request.partition("=")
+            instance, _, pin = target.partition("/")
+            if not equals or not net or not instance:
+                raise InputError(f"--branch {request}: expected NET=INSTANCE or NET=INSTANCE/PIN")
+            component = self.design["components"].get(instance)
+            if component is None or instance not in self.layout.centres:
+                raise InputError(f"--branch {request}: no placed instance {instance} in the DEF")
+            cell = self.library.get(component["master"])
+            if cell is None:
+                raise InputError(f"--branch {request}: no Liberty cell for {component['master']}")
+            capacitance = self.pin_cap(component["master"], pin) if pin else input_cap(cell)
+            branches.setdefault(net, []).append((instance, pin or "input", capacitance))
+        self.out(f"Existing nets with a new branch, at the slow corner with an input slew of "
+                 f"{self.args.input_slew:.2f} ns on the driver. The load is that of the net as it stands and a wire "
+                 f"from its nearest pin to each new input.")
+        self.out()
+        rows = []
+        passed = True
+        for net, targets in branches.items():
+            state = self.net_state(net)
+            driver = state["driver"]
+            load = state["load"]
+            added = 0.0
+            for instance, _, capacitance in targets:
+                length, load, _ = self.branch(dict(state, load=load), instance, capacitance)
+                added += length
+            slew = self.driver_slew(driver, load)
+            ok = load <= state["limit"]
+            passed = passed and ok
+            rows.append([net, f"{driver[0]}/{driver[1]}", driver[2].removeprefix(LIBRARY_PREFIX),
+                         f"{state['limit']:.1f}", ", ".join(f"{instance}/{pin}" for instance, pin, _ in targets),
+                         f"{added:.0f}", f"{state['load']:.1f}", f"{load:.1f}", f"{slew:.3f}",
+                         "pass" if ok else "FAIL"])
+        self.table(["net", "driver", "kind", "limit fF", "new inputs", "new wire um", "load now fF", "load fF",
+                    "slew ns", "result"], rows)
+        for row in rows:
+            if row[-1] == "FAIL":
+                self.out(f"FAIL  branch {row[0]}: {row[7]} fF on {row[1]} ({row[2]}) against {row[3]} fF, "
+                         f"slew {row[8]} ns")
+        self.out(f"Branches: {'pass' if passed else 'FAIL'}")
+        self.out()
+        return passed
+
+    # The clear as the edit made it: both legs of each changed flop D, from the nets in the DEF
+    def edit_case(self, case, targets):
+        changed = [row for row in self.edit if row["pin"] == "D" and row["instance"] in self.layout.centres
+                   and row["instance"] in self.flop_names]
+        covered = sum(1 for row in changed if row["instance"] in targets)
+        self.out(f"The edit changes the D pin of {len(changed)} flops, {covered} of the {len(targets)} targets. "
+                 f"Leg 1 is the net before, which the old driver now drives to the spare. Leg 2 is the net after, "
+                 f"from the spare to the flop. Each net's wire is the span of its cells' centres.")
+        self.out()
+        if not changed:
+            self.out(f"FAIL  case {case['name']}: the edit list changes no flop D pin")
+            self.out(f"Case {case['name']}: FAIL")
+            self.out()
+            return False
+        rows = []
+        failures = []
+        for row in sorted(changed, key=lambda row: row["instance"]):
+            if "-" in (row["before"], row["after"]):
+                failures.append(f"FAIL  case {case['name']}: {row['instance']}/D on line {row['line']} has no net "
+                                f"before or after")
+                continue
+            # A bit cut one gate further up leaves its old driver open and its old net gone. Its
+            # spares' inputs and outputs are nets of the edit, which the table of those nets checks.
+            cut = [other for other in self.edit if other["before"] == row["before"] and other["after"] == "-"
+                   and other["instance"] not in self.spares]
+            if cut and row["before"] not in self.design["nets"]:
+                try:
+                    second = self.net_state(row["after"])
+                except InputError as error:
+                    failures.append(f"FAIL  case {case['name']}: {row['instance']}/D on line {row['line']}: {error}")
+                    continue
+                second["slew"] = self.driver_slew(second["driver"], second["load"])
+                ok = second["load"] <= second["limit"] and second["driver"][0] in self.spares
+                spare = second["driver"][0]
+                rows.append([row["instance"], cut[0]["instance"], cut[0]["master"], "cut", spare,
+                             second["driver"][2].removeprefix(LIBRARY_PREFIX), spare_island(spare) or "-", "-", "-",
+                             "-", f"{second['length']:.0f}", f"{second['load']:.1f}", f"{second['slew']:.3f}",
+                             "pass" if ok else "FAIL"])
+                if not ok:
+                    failures.append(f"FAIL  case {case['name']}: {row['instance']} leg 2 on {second['net']}, "
+                                    f"{second['load']:.1f} fF against {second['limit']:.1f} fF, slew "
+                                    f"{second['slew']:.3f} ns")
+                continue
+            try:
+                first = self.net_state(row["before"])
+                second = self.net_state(row["after"])
+            except InputError as error:
+                failures.append(f"FAIL  case {case['name']}: {row['instance']}/D on line {row['line']}: {error}")
+                continue
+            spare = second["driver"][0]
+            verdicts = []
+            for state in (first, second):
+                state["slew"] = self.driver_slew(state["driver"], state["load"])
+                verdicts.append(state["load"] <= state["limit"])
+            if spare not in self.spares:
+                failures.append(f"FAIL  case {case['name']}: {row['instance']}/D is driven by {spare}, not a spare")
+            ok = all(verdicts) and spare in self.spares
+            old_driver = first["driver"]
+            rows.append([row["instance"], old_driver[0], old_driver[2].removeprefix(LIBRARY_PREFIX),
+                         f"{first['limit']:.1f}", spare, second["driver"][2].removeprefix(LIBRARY_PREFIX),
+                         spare_island(spare) or "-", f"{first['length']:.0f}", f"{first['load']:.1f}",
+                         f"{first['slew']:.3f}", f"{second['length']:.0f}", f"{second['load']:.1f}",
+                         f"{second['slew']:.3f}", "pass" if ok else "FAIL"])
+            for name, state, verdict in (("leg 1", first, verdicts[0]), ("leg 2", second, verdicts[1])):
+                if not verdict:
+                    failures.append(f"FAIL  case {case['name']}: {row['instance']} {name} on {state['net']}, "
+                                    f"{state['load']:.1f} fF against {state['limit']:.1f} fF, slew "
+                                    f"{state['slew']:.3f} ns")
+        self.table(["flop", "old driver", "kind", "limit fF", "spare", "kind", "island", "leg 1 um", "leg 1 fF",
+                    "leg 1 ns", "leg 2 um", "leg 2 fF", "leg 2 ns", "result"], rows)
+        for line in failures:
+            self.out(line)
+        passed = not failures
+        self.out(f"Case {case['name']}: {'pass' if passed else 'FAIL'}")
+        self.out()
+        return passed
+
+    # Load and slew of every net after of the edit, tie nets aside
+    def edit_nets(self):
+        nets = sorted({row["after"] for row in self.edit if row["after"] != "-"
+                       and not re.fullmatch(r"spare_.+_(lo|hi)", row["after"])})
+        self.out(f"Nets of the edit: {len(nets)} nets after, the island tie nets aside, at the slow corner with an "
+                 f"input slew of {self.args.input_slew:.2f} ns on each driver.")
+        self.out()
+        rows = []
+        broken = []
+        for net in nets:
+            try:
+                state = self.net_state(net)
+            except InputError as error:
+                broken.append(f"FAIL  edit net {net}: {error}")
+                continue
+            driver = state["driver"]
+            slew = self.driver_slew(driver, state["load"])
+            rows.append([net, f"{driver[0]}/{driver[1]}", driver[2].removeprefix(LIBRARY_PREFIX), state["pins"],
+                         f"{state['length']:.0f}", f"{state['load']:.1f}", f"{state['limit']:.1f}", f"{slew:.3f}",
+                         "pass" if state["load"] <= state["limit"] else "FAIL"])
+        self.table(["net", "driver", "kind", "pins", "span um", "load fF", "limit fF", "slew ns", "result"], rows)
+        failing = [row for row in rows if row[-1] == "FAIL"]
+        for row in failing:
+            self.out(f"FAIL  edit net {row[0]}: {row[5]} fF on {row[1]} ({row[2]}) against {row[6]} fF, "
+                     f"slew {row[7]} ns")
+        for line in broken:
+            self.out(line)
+        passed = not failing and not broken
+        self.out(f"Nets of the edit: {'pass' if passed else 'FAIL'}")
         self.out()
         return passed
 
@@ -1046,17 +1667,9 @@ class Report:
         sink_cap = sum(library[master]["pins"][pin]["capacitance"] for _, pin, master in sinks)
         others = [layout.centres[inst] for inst, _, _ in sinks]
 
-        def span(points):
-            xs = [p[0] for p in points]
-            ys = [p[1] for p in points]
-            return max(xs) - min(xs) + max(ys) - min(ys)
-
         # Elmore delay in ns of a wire of a Manhattan length, with the detour in its r and c
         def elmore(length, load):
             return self.wire_res * length * (self.wire_cap * length / 2 + load) * 1e-6
-
-        def input_cap(cell):
-            return max(pin["capacitance"] for pin in cell["pins"].values() if pin["direction"] == "input")
 
         before_length = span([driver_point, point] + others)
         before_load = self.wire_cap * before_length + sink_cap + pin_cap
@@ -1206,13 +1819,16 @@ class Report:
         self.table(["kind", "spares", "reach um", "farthest point um", "points beyond reach"], rows)
 
 
-def write_list(path, spares, units):
+def write_list(path, spares, units, used=None):
     lines = [f"# Spare cells of kenora_ec, written by {GENERATOR}",
-             "# instance kind island x_um y_um orientation"]
+             "# instance kind island x_um y_um orientation" + (" use" if used is not None else "")]
     for name in sorted(spares):
         component = spares[name]
-        lines.append(f"{name} {component['master'].removeprefix(LIBRARY_PREFIX)} {spare_island(name)} "
-                     f"{component['x'] / units:.3f} {component['y'] / units:.3f} {component['orient']}")
+        line = f"{name} {component['master'].removeprefix(LIBRARY_PREFIX)} {spare_island(name)} " \
+               f"{component['x'] / units:.3f} {component['y'] / units:.3f} {component['orient']}"
+        if used is not None:
+            line += " used" if name in used else " free"
+        lines.append(line)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
