@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
 requirements, R22 and R23 from the plan of release 1.2, R24 to R28 from
-the plan of release 1.3, and R29 to R34 from the plan of release 1.4. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Every test named has
+the plan of release 1.3, R29 to R34 from the plan of release 1.4, and R35
+to R38 from the plan of release 1.5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise.
 
@@ -355,3 +356,51 @@ otherwise.
        strip, at its quarter points. A delay cell may also drive a buffer of
        its own island, for the few flops that stand in the array's channels.
      - the spare report's hold case at every flop of the 1.4 layout
+   * - R35
+     - An ``and2`` in series on a counter bit makes the bit's old ``D``
+       driver drive out to the island. Drive-1 ``xor2``, ``xnor2``,
+       ``a21oi``, ``o21ai`` and ``nor2`` drivers reach 20 to 25 fF at the
+       0.75 ns slew limit, less than the nearest ``and2`` of a flop in the
+       middle of the ``dsp_regs`` region, and the spare report checked only
+       the spare's own leg. Reused nets that gain a branch share the risk.
+     - high
+     - The spare report's clear case checks both legs by the old driver's
+       kind, with the old net rerouted to the spare, and on the 1.5 layout
+       every net of the edit with sign-off's parasitics. In release 1.5 bit
+       14 is cut one gate further up and bit 30 takes a strip buffer on its
+       first leg. With sign-off's parasitics the first legs of ten bits still
+       reach 0.78 to 0.92 ns, which three other edits did not mend, so they
+       stand in signoff/pending (not closed).
+     - ``make spare-report`` (1.4 layout, with bits 14 and 30 given as
+       carried), its bad cases ``spare-report-legs-bad`` and
+       ``spare-report-edit-bad``, ``make spare-report-eco2`` (open) and
+       sign-off's electrical check (open) of the 1.5 layout in ``make
+       signoff-1v5``
+   * - R36
+     - The ``ID`` edit lengthens the ``ahb_wdata`` to ``rdata_q[8]`` path,
+       so the 1.4 timing models would be optimistic on that input's setup
+       arc.
+     - medium
+     - Release 1.5 builds its timing models again from its own layout. Its
+       abstract and constraints equal those of 1.4, and the integration
+       notes name the arcs that moved.
+     - the 1.5 ``[[rebuilt]]`` views in ``make signoff-1v5`` and ``make
+       eco2-paths``
+   * - R37
+     - The [frozen] start and the mask comparison both come from a rebuild
+       of 1.4. A tool change that moved one cell in the rebuild would let
+       every 1.5 check pass against a base that was never released.
+     - medium
+     - The 1.5 layout stage first compares the rebuilt 1.4 final DEF and
+       netlist with the checksums in the 1.4 release record and stops on a
+       mismatch.
+     - ``make eco2-start-check`` in the 1.5 stage, and its bad case ``make
+       eco2-start-check-bad`` on a copy with one cell moved by a site
+   * - R38
+     - Release 1.4 set dont_touch on every spare, diode and tie net, so the
+       first disconnect of a spare input would stop.
+     - low
+     - The edit clears dont_touch on the spares it uses and their tie nets
+       before it moves any pin. No diode was taken, since no new net broke an
+       antenna rule.
+     - the 1.5 edit stage, whose log lists each cleared instance and net

@@ -330,8 +330,8 @@ written, which is the value that is sent to the dsp domain.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4B45, [15:8] version (2 from release 1.1, 1 in
-       release 1.0), [7:0] LANES
+     - [31:16] 0x4B45, [15:8] version (3 from release 1.5, 2 in
+       releases 1.1 to 1.4, 1 in release 1.0), [7:0] LANES
    * - 0x004
      - ``CONTROL``
      - RW
@@ -446,8 +446,10 @@ reset aborts the read.
        on ``rx_data`` since the last answered read of 0x804, or since the
        dsp reset, [31:16] 0 (release 1.1)
    * - 0x805
-     - ``CLIP_COUNT``: residuals since the dsp reset whose difference was
-       saturated, holding at 0xFFFFFFFF (release 1.1)
+     - ``CLIP_COUNT``: residuals whose difference was saturated, holding
+       at 0xFFFFFFFF. Counted since the last answered read of 0x805 or the
+       dsp reset from release 1.5, and since the dsp reset in releases 1.1
+       to 1.4
    * - any other
      - 0
 
@@ -466,8 +468,12 @@ It counts as clipped only when saturation changed it, so a residual of
 0x7FFF or 0x8000 that was exact is not counted. The specification gives the
 rule (Residual peak and clip count). An answer of 0x804 restarts the peak,
 so every residual is in exactly one answer, and you choose the interval you
-watch by how often you read it. A read of 0x805 does not change the count,
-which stops at 0xFFFFFFFF until the next dsp reset.
+watch by how often you read it. From release 1.5 an answer of 0x805
+restarts the count in the same way, so each clipped residual is in exactly
+one answer, and ``ID`` reads version 3, so that software can tell release 1.5
+from 1.4. In releases 1.1 to 1.4 a read of 0x805 does not change the count,
+which stops at 0xFFFFFFFF until the next dsp reset. The count stops at
+0xFFFFFFFF in every release.
 
 Requests that meet
 ------------------
@@ -540,7 +546,8 @@ Register port and configuration
    * - A clipped residual at the dsp_clk edge that answers a read of
        ``CLIP_COUNT``
      - The answer holds the count before that edge. The next read includes
-       that residual.
+       that residual. From release 1.5 the count restarts at that edge from
+       1, or from 0 with no clipped residual there.
 
 Transmit path and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +628,10 @@ together.
        it carried, and one that it has not seen is dropped. The holding
        registers never change while the dsp side may be taking them. A
        pending read is aborted and its answer is dropped. The defaults are
-       then sent by a normal update.
+       then sent by a normal update. A read of ``RESIDUAL_PEAK`` that the
+       dsp side has answered has restarted the peak, and from release 1.5
+       one of ``CLIP_COUNT`` has restarted the count, although the answer
+       never reaches ``READ_DATA``.
    * - A dsp reset during a configuration update
      - If the request is still up at the release, the dsp side takes the
        update again. The register port then sends the whole configuration

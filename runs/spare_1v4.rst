@@ -135,8 +135,9 @@ times the Manhattan distance). It reports the worst flop of each case.
      - pass
 
 The ``ID`` edit's endpoint has +1.186 ns of setup slack in the flow's timing
-of the final layout (``scripts/spare_id_slack.tcl``) and +1.237 ns in
-sign-off's (``ahb_wdata[4]`` to ``rdata_q[8]``), so the pair leaves about
+of the released layout, layout 10 below (``scripts/spare_id_slack.tcl``), and
++1.237 ns in sign-off's whole run of that layout (``ahb_wdata[4]`` to
+``rdata_q[8]``), so the pair leaves about
 +0.5 ns. The review's +0.72 ns for 1.3 is the worst hclk endpoint,
 ``rdata_q[0]``, which has +0.699 ns at sign-off on 1.4. The best pair, 47 um
 from the flop, adds 0.718 ns with this layout's driver of the ``D`` net, so it
@@ -658,8 +659,10 @@ Failed or unchecked
 - The floorplan check measures utilization on the floorplan, before the
   islands exist, so its 68.8% leaves out the spares. The routed figure above
   counts them.
-- The ``ID`` case's slack comes from the flow's timing, not sign-off's. Here
-  sign-off reads +1.055 ns at that endpoint against the flow's +1.014 ns.
+- The ``ID`` case's slack comes from the flow's timing, not sign-off's. On
+  layout 9, the last before the repair margins, sign-off's whole run read
+  +1.055 ns at that endpoint against the flow's +1.014 ns. On the released
+  layout 10 they read +1.237 and +1.186 ns, the figures of the case table.
 - The reach model counts Manhattan wire at one capacitance per um and a
   detour of 1.1. A real metal-only route through a crowded place can be
   longer, and the later change must be timed and checked at sign-off.
