@@ -41,6 +41,20 @@ kenora_ec-eco1,setup_slack_ns,0.228654
 kenora_ec-eco1,synth_cells,87167
 kenora_ec-eco1,timed_endpoints,65449
 kenora_ec-eco1,wire_length_um,4.89525e+06
+kenora_ec-eco2,bench_samples_per_cnv_cycle,1
+kenora_ec-eco2,cell_area_um2,1.03985e+06
+kenora_ec-eco2,core_area_um2,5.66452e+06
+kenora_ec-eco2,die_area_um2,5.86899e+06
+kenora_ec-eco2,excepted_endpoints,844
+kenora_ec-eco2,exceptions,28
+kenora_ec-eco2,hold_slack_ns,0.088445
+kenora_ec-eco2,max_delays_ns,49.435
+kenora_ec-eco2,period_ns,9.435
+kenora_ec-eco2,power_mw,185.096
+kenora_ec-eco2,setup_slack_ns,0.331164
+kenora_ec-eco2,synth_cells,86274
+kenora_ec-eco2,timed_endpoints,65667
+kenora_ec-eco2,wire_length_um,4.40311e+06
 kenora_ec-lp,bench_samples_per_cnv_cycle,1
 kenora_ec-lp,cell_area_um2,1.04695e+06
 kenora_ec-lp,core_area_um2,7.10396e+06
