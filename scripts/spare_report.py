@@ -1195,9 +1195,13 @@ class Report:
             length = sum(routed.values()) / self.design["units"] if routed else length
             wire = self.spef[net]
         elif routed:
+            # Wires left from before the edit may not reach its new pins, so the estimate of the
+            # span stands where it is the larger
             units = self.design["units"]
-            length = sum(routed.values()) / units
-            wire = sum(value / units * self.layer_cap.get(layer, self.wire_cap) for layer, value in routed.items())
+            routed_wire = sum(value / units * self.layer_cap.get(layer, self.wire_cap) for layer, value in routed.items())
+            if routed_wire > wire:
+                length = sum(routed.values()) / units
+                wire = routed_wire
         load = wire + sum(self.pin_cap(master, pin) for _, pin, master in sinks)
         return {"net": net, "driver": driver, "points": points, "pins": len(sinks) + 1, "length": length,
                 "load": load, "limit": self.limit_load(driver[2], driver[1]), "rerouted": drop is not None}
