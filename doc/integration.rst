@@ -532,6 +532,49 @@ kind, and ``make spare-report`` lists the spares within reach of a change's
 cells. The list is a generated file, written by ``scripts/spare_report.py``
 from the final layout.
 
+Release 1.5 is the first metal-only change of release 1.4. Only contacts,
+vias and metal differ from 1.4, so its abstract is that of 1.4 and its
+constraints differ only in the register that the dsp_clk port budgets take
+as their reference. Its timing models are built again from the 1.5 layout,
+since the ``ID`` edit lengthens the register port's read path into
+``rdata_q[8]`` and the ``CLIP_COUNT`` clear lengthens the counter's paths.
+The views come from ``make handoff-eco2`` and are kept in ``handoff/eco2/``
+by ``make handoff-views-eco2``, with the spare list beside them, which marks
+the 46 spares that the change uses. Integrate release 1.5 with the views in
+``handoff/eco2/``, and tell it from 1.4 in software by version 3 in ``ID``.
+
+These arcs of the 1.5 models differ from those of 1.4 by more than 5 ps (the
+largest change of each group). Every other arc agrees within 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - ss
+     - tt
+     - ff
+   * - setup of ``ahb_addr``, ``ahb_sel``, ``ahb_size``, ``ahb_trans`` and
+       ``ahb_write`` to hclk
+     - +0.546 ns
+     - +0.233 ns
+     - +0.141 ns
+   * - setup of ``ahb_ready`` to hclk
+     - +0.210 ns
+     - +0.096 ns
+     - +0.121 ns
+   * - setup of ``ahb_wdata`` to hclk
+     - +0.097 ns (24 bits)
+     - within 5 ps
+     - +0.069 ns (27 bits)
+   * - minimum period of dsp_clk
+     - +0.465 ns
+     - +0.134 ns
+     - +0.039 ns
+   * - clock to ``rx_data``, ``rx_valid`` and ``scan_out``
+     - up to +0.015 ns
+     - up to +0.009 ns
+     - within 5 ps
+
 .. list-table::
    :header-rows: 1
 
@@ -585,6 +628,10 @@ from the final layout.
      - no
    * - spare list (release 1.4)
      - ``handoff/spare/kenora_ec_spares.txt``
+     - all
+     - yes
+   * - spare list with the spares used (release 1.5)
+     - ``handoff/eco2/kenora_ec_spares.txt``
      - all
      - yes
 

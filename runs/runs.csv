@@ -50,3 +50,11 @@ spare_layout7,2026-12-26,0a25fa6+,final,,0.390,0.000,0.098,5,0,,release 1.4 with
 spare_layout8,2026-12-26,0a25fa6+,final,,0.233,0.000,0.114,4,0,,release 1.4 with two islands in each SRAM load strip: 98 islands 2000 cells; spare report passes
 spare_layout9,2026-12-26,4880c1e,signoff,102765,0.626,0.000,0.083,5,0,1056746,release 1.4 with region islands for the ID edit, before the margins: 103 islands 2045 cells 12759 um2; whole sign-off of signoff/kenora_ec_spare.toml with --record: SIGNOFF PASS (30 passed); power 186.29 mW; dsp_clk insertion 3.344 ns skew 0.438 ns; IR 0.93%; runs/spare_1v4.rst
 spare_final,2026-12-26,5003d1e,signoff,103533,0.670,0.000,0.088,5,0,1039849,release 1.4 layout with repair margins of 0.15 ns setup and 0.12 ns hold from the timing correlation: whole sign-off of signoff/kenora_ec_spare.toml with --record: SIGNOFF PASS (30 passed); power 185.08 mW; dsp_clk insertion 3.345 ns skew 0.433 ns; IR 0.92%; runs/spare_1v4.rst
+eco2_layout1,2026-12-27,d0026aa-,final,,-0.155,,,,0,,release 1.5 edit: every bit cleared at D; bit 14 cut with a nor2 into its flop (0.84 ns by the spare report); bit 30 cut with a mux2 on the carry; setup from sign-off parasitics in the flow's timer
+eco2_layout3,2026-12-27,d0026aa-,final,,-0.044,,,,0,,release 1.5 edit with buffers after bit 14's nor2 and bit 30's mux2; sign-off slack run
+eco2_layout4,2026-12-27,d0026aa-,final,,-0.173,,,,0,,release 1.5 edit with bit 30's carry on the mux2's data inputs
+eco2_layout5,2026-12-27,d0026aa-,final,,,,,,0,,release 1.5 edit with bit 30 cleared at D behind a strip buffer; setup met; nine first legs 0.76 to 0.96 ns and net8582 0.764 ns with sign-off parasitics
+eco2_layout6,2026-12-27,d0026aa-,final,,,,,,0,,changed nets at twice the layers' spacing: first legs 0.77 to 1.07 ns; dropped
+eco2_layout7,2026-12-27,d0026aa-,final,,-4.826,,,,0,,weak bits cleared at their flops with the first carry's enable held off: the answer decode then runs the carry chain; dropped
+eco2_layout8,2026-12-27,d0026aa-,final,,,,,,0,,single branch of net8582 and three times the spacing: detours, first legs up to 2.31 ns; dropped
+eco2_final,2026-12-27,720d409,final,,0.331,0.000,0.088,,0,,release 1.5 edit as released: 46 spares; 91 nets rerouted; setup met at every corner; 20 pins over the slew limit (worst 0.904 ns) listed; runs/eco2_1v5.rst
