@@ -21,10 +21,12 @@ $(SPARE_ID_SLACK): $(SPARE_FINAL).odb scripts/spare_id_slack.tcl constraints/ken
 	    $(PNR) -log $(SPARE_REPORT_DIR)/id_slack.log scripts/spare_id_slack.tcl | grep '^spare-id-slack:'
 	@test -s $@
 
-# Counter bits that a metal-only change carries by a cut one gate further up, and existing nets that
-# gain a branch to a spare (NET=INSTANCE or NET=INSTANCE/PIN), as its edit list decides them. The old
-# D driver of a counter bit is loaded with its net as it stands plus the branch (kept), or with its net
-# rerouted to the spare without the flop (rerouted).
+# Counter bits that a metal-only change carries without a direct and2, and existing nets that gain a
+# branch to a spare (NET=INSTANCE or NET=INSTANCE/PIN), as its edit list decides them. Release 1.5 cuts
+# bit 14 one gate further up and gives bit 30 a buffer of load strip 34 on its first leg, which the
+# report's model puts 0.1 fF over the limit. The old D driver of a counter bit is loaded with its net
+# as it stands plus the branch (kept), or with its net rerouted to the spare without the flop
+# (rerouted), as the edit does.
 SPARE_CUT_BITS ?= 14 30
 SPARE_BRANCHES ?=
 SPARE_FIRST_LEG ?= rerouted
