@@ -20,7 +20,35 @@ and [doc/layout.png](doc/layout.png).
 
 ## Status
 
-This is release 1.4, commit 02d3dcf. It is release 1.3 with 2,045 spare
+This is release 1.5, commit a8eb178. It is the first metal-only change of
+release 1.4: `CLIP_COUNT` (0x805) now restarts on each answered read, as
+`RESIDUAL_PEAK` does, and `ID` reads version 3, so that software can tell 1.5
+from 1.4. Every 1.4 cell keeps its place and every layer up to li1 its shapes.
+46 spares of six islands take the change by the pin list
+[eco2/edit.tsv](eco2/edit.tsv), which the specification's section "Release
+1.5 metal-only change" derives, and only the 90 nets whose pins changed are
+routed again, on met1 to met3 (sign-off counts 91 rerouted, with the old net
+that the edit removes). `make eco2-layout` runs the change on the 1.4
+layout that `make layout-spare` rebuilds, after checking that layout against
+the checksums of the 1.4 release record, and `make mask-check` shows that only
+mcon, met1 to met4 and their vias differ from 1.4. The RTL, model and bench
+changes are patches in [eco2/](eco2/), which `make eco2-src` applies after
+those of releases 1.1 and 1.2. Its sign-off configuration is
+`signoff/kenora_ec_eco2.toml`, and its views are in `handoff/eco2/`, with
+the abstract of 1.4, new timing models and the spare list marking the spares
+used. **Release 1.5 is not signed off**: the first legs of ten counter bits,
+whose drive-1 drivers now also drive a wire to an island, break the 0.75 ns
+slew limit at the slow corner (0.78 to 0.92 ns, 20 pins), and three other
+edits missed by more. They stand in `signoff/pending`, so its configuration
+ends SIGNOFF OPEN, and its `--release` run, which allows nothing open, SIGNOFF
+FAIL. Every other check passes, setup by +0.331 ns. The edit, the
+layouts tried and the figures against 1.4 are in
+[runs/eco2_1v5.rst](runs/eco2_1v5.rst), and the verdicts in
+[runs/release_1.5.rst](runs/release_1.5.rst).
+
+![Release 1.5 edit beside the configuration registers](runs/eco2_patch.png)
+
+Release 1.4, commit 02d3dcf, is release 1.3 with 2,045 spare
 cells in 103 islands, so that a change after the base masks can be made in
 metal alone. The function, RTL, outline, pins and targets are those of
 release 1.3, and the abstract has the footprint and pins of 1.3. The islands
@@ -125,43 +153,49 @@ whose files for releases 1.0 to 1.3 equal those of 02d3dcf but for new
 targets, rebuilt and signed off releases 1.0 to 1.3 again with 0 parts
 failed, and `make layout`, `make eco-layout`, `make layout-lp` and `make
 layout-compact` from a clean clone of 02d3dcf rebuilt the same layouts byte
-for byte ([runs/release_1.4.rst](runs/release_1.4.rst)). The SRAM
+for byte ([runs/release_1.4.rst](runs/release_1.4.rst)). The release 1.5
+figures come from `make signoff-1v5` run from a clean clone of commit
+a8eb178, which rebuilt the 1.4 layout to the checksums of its record, made
+the change on it to a DEF equal to the working tree's, and ran the 1.5
+configuration in full and every project check on it
+([runs/release_1.5.rst](runs/release_1.5.rst)). The SRAM
 macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | sign-off `frozen`, `goals` |
-| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | `make trace-compare` |
-| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare` |
-| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | `make spare-report`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Release 1.5, `make signoff-1v5` of a8eb178 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | the cells of 1.4; 46 spare cells used | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | +0.331 ns (func, `clip_count_q[30]`) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | +0.088 ns (ff, scan input into a lane) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | recovery +1.827 ns (ss), removal +0.090 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | 0.433 / 3.345 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | 0.034 / 1.129 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | 0.033 / 0.890 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | the 1.2 record stands; the change is in two read words | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | the 1.3 outline, 70.6% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4, the change on met1 to met3 | sign-off `routing` |
+| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the change routes its 90 nets alone | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | 0.92% (16.6 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | 185.1 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Slew at the slow corner | 0.75 ns | met | met | met | met | met | 20 pins over, worst 0.904 ns (open) | sign-off `electrical` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.5 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass with the clips run, 99.2% lines and 98.4% branches, 30/30 and 20/20; 10 hand-placed mutants all caught or proved harmless | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | pass on the 1.5 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | 0 / 0, 91 nets rerouted, only mcon to met4 changed | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | the function changes | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare` |
+| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | 46 used; 10 first legs over the slew limit with sign-off's parasitics (open) | `make spare-report`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
 
 Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
 after the repairs that follow it, that of the 1.2 layout 9 tracks, that of
@@ -205,6 +239,17 @@ routing routes again any net that the sign-off antenna check reads over a
 rule, because the router's own check passed two SRAM input nets that it
 failed.
 
+Release 1.5 makes the `CLIP_COUNT` restart and the `ID` version in metal
+alone, with every base layer of 1.4 unchanged (`make mask-check`, which fails
+on a 1.4 GDS with one cell moved by a site) and the rebuilt 1.4 layout
+checked against its release record first (`make eco2-start-check`, reviews
+R37 and R38). The edited netlist is proved equal to the 1.5 RTL, the bench's
+clips run and a proof from any state cover the new rule, and the 1.4 bench
+fails on the 1.5 netlist at `CLIP_COUNT` and `ID` alone. Every path of the
+change meets setup and hold at each corner in both modes with sign-off's
+parasitics (`make eco2-paths`), and its configuration passes every check but
+the slew of ten first legs.
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -217,6 +262,27 @@ Three misses of the layout of commit 408c76c are now closed:
   closing layout.
 
 Open:
+
+- Release 1.5 is not signed off. The first legs of `CLIP_COUNT` bits 0, 12,
+  15, 17, 21, 22, 24, 25, 26 and 28, whose drive-1 `xor2`, `xnor2`, `a21oi`
+  and `nor2` drivers at the east edge of the `dsp_regs` region now drive a
+  wire to an island 90 to 150 um away, reach 0.78 to 0.92 ns at the slow
+  corner with sign-off's parasitics against the 0.75 ns slew limit (20 pins,
+  worst 0.904 ns). The spare report's model, which leaves out coupling,
+  passed eight of them. Wider spacing, clearing those bits at their flops and
+  rebuilding bit 30's XOR each missed by more, so they stand in
+  `signoff/pending` with `make spare-report-eco2`, which ends OPEN while every
+  failure lies on those nets ([runs/eco2_1v5.rst](runs/eco2_1v5.rst), review
+  R35).
+- After release 1.5, a `mux2` for a later change of a `dsp_regs` control bit
+  lies within reach of 178 of its 195 flops, since the change took the `mux2`
+  of clusters 03 and 05.
+- `make check-floorplan-eco2` reads the 1.4 placement, which the 1.5 change
+  keeps cell for cell, because the check traces the scan chains only before
+  routing; `make scan-shift-eco2` shifts every chain of the 1.5 netlist.
+- The 1.4 plan's spare report counts bits 14 and 30 as carried without a
+  direct `and2`, as release 1.5 carries them: bit 14 cut at its `a21oi`'s
+  inputs and bit 30 through a buffer of load strip 34.
 
 - Global routing of the 1.4 layout ends 5 tracks over its adjusted capacity,
   in the same places as that of 1.3: two cells in the interpolator's cluster
@@ -293,8 +359,8 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4` | the whole sign-off from a clean clone, in four runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3; then the same for release 1.4, with the spare report |
-| `make signoff-all` | the four runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
+| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4`, `make signoff-1v5` | the whole sign-off from a clean clone, in five runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3; then the same for release 1.4, with the spare report; then the same for release 1.5 (see below) |
+| `make signoff-all` | the five runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
 | `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 and 1.4 views come from `make handoff-compact` and `make handoff-spare` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
@@ -317,6 +383,12 @@ Open:
 | `make spare-function`, `make signoff-spare`, `make handoff-spare`, `make handoff-views-spare` | the 1.4 configuration's function checks with gate simulation, its whole sign-off run, and its hand-off views, whose small ones and the spare list go to `handoff/spare/` |
 | `make check-clocks-spare`, `make check-floorplan-spare`, `make check-abutments-spare`, `make scan-shift-spare`, `make reset-x-spare`, `make equiv-spare`, `make check-gating-spare` | the project's checks on the 1.4 layout and the proof of its netlist against the 1.2 RTL |
 | `make spare-report`, `make layout-image-spare` | the spares within reach of each likely change, the nearest spare of each kind over the standard-cell area and the spare list, and the picture of the 1.4 placement with the islands marked |
+| `make eco2-src`, `make eco2-synth`, `make eco2-layout` | the sources of release 1.5 in `build/eco2/src`, the synthesis of its RTL, and the metal-only change on the 1.4 layout to the merged GDS in `build/eco2/flow`, about 80 s on 8 threads after the 1.4 layout |
+| `make signoff-1v5` | the 1.4 layout, the change on it with its start check, the 1.5 hand-off views, its sign-off configuration in full, the slack of the new paths, the project's checks on the 1.5 layout, the mask check, the spare report of the edit and the function proofs and mutants of release 1.5 |
+| `make eco2-start-check`, `make mask-check`, `make eco2-paths`, `make spare-report-eco2` | the rebuilt 1.4 layout against the 1.4 release record, the 1.5 GDS against 1.4 layer by layer, the slack of every net of the edit at each corner in both modes with sign-off's parasitics, and the spare report with the edit's pins and both legs of each counter bit |
+| `make signoff-eco2`, `make handoff-eco2`, `make handoff-views-eco2`, `make layout-image-eco2` | the 1.5 configuration's whole sign-off run, its hand-off views, whose small ones and the spare list go to `handoff/eco2/`, and the picture of the edit |
+| `make check-clocks-eco2`, `make check-floorplan-eco2`, `make check-abutments-eco2`, `make scan-shift-eco2`, `make reset-x-eco2`, `make reset-x-eco2-rtl`, `make equiv-eco2`, `make check-gating-eco2` | the project's checks on the 1.5 layout and the proof of its netlist against the 1.5 RTL |
+| `make eco2-monitor-words`, `make eco2-mutant-proof`, `make eco2-mutants`, `make eco2-old-bench` | the proof of the 1.5 count's rule from any state, the proof that one hand-placed mutant changes no output, the ten hand-placed mutants of the new logic on the bench, and the 1.4 bench seen failing on the 1.5 netlist at `CLIP_COUNT` and `ID` alone |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
@@ -338,15 +410,25 @@ the 1.4 layout to GDS with the early sign-off on its placement, runs the 1.4
 configuration's lock, design, bench, gate simulation, coverage and mutants
 checks, the project's floorplan, clock, abutment, reset and scan-shift checks
 on the 1.4 layout, the proof of its netlist, the spare report and the gating
-check. Each of the project's own checks is also run once on a bad input.
-Every layout does not fit in CI with the 1.4 steps, so CI keeps the 1.0
-layout, the ECO and the 1.4 layout, as the issue of release 1.4 allows. It
-leaves the 1.2 and 1.3 layouts and every check on them to `make signoff-1v2`
-and `make signoff-1v3`, the whole 1.4 configuration (DRC, LVS, power, IR
-drop, slack and the hand-off views) and the 1.4 hand-off views to `make
-signoff-1v4`, and the whole 1.0 and 1.1 configurations to `make signoff`.
-A dry run of `.ci/run` from a clean clone of commit 02d3dcf, with an empty
-HOME, passed 17 of 17 steps in 47 minutes, the two sequences side by side and
+check. For release 1.5 the first sequence runs its configuration's lock,
+design, bench, coverage and mutants checks on the 1.5 RTL and the proofs of
+the count's rule and of the harmless mutant, and the second sequence the
+start check's bad case, the change on the 1.4 layout with its start check,
+sign-off's parasitics of the 1.5 layout, the mask check, the spare report of
+the edit, the slack of the new paths, the proof of the edited netlist, the
+1.4 bench on the 1.5 netlist and the clock, abutment, reset and scan-shift
+checks on the 1.5 layout. Each of the project's own checks is also run once
+on a bad input. Every layout does not fit in CI with the 1.4 steps, so CI
+keeps the 1.0 layout, the ECO, the 1.4 layout and the 1.5 change, as the
+issue of release 1.4 allows. It leaves the 1.2 and 1.3 layouts and every
+check on them to `make signoff-1v2` and `make signoff-1v3`, the whole 1.4
+configuration (DRC, LVS, power, IR drop, slack and the hand-off views) and
+the 1.4 hand-off views to `make signoff-1v4`, the whole 1.0 and 1.1
+configurations to `make signoff`, and the whole 1.5 configuration, its
+hand-off views, the hand-placed mutants (20 minutes), the floorplan and
+gating checks and the proof's bad case to `make signoff-1v5`.
+A dry run of `.ci/run` from a clean clone of commit 37ca653, with an empty
+HOME, passed 20 of 20 steps in 59 minutes, the two sequences side by side and
 two whole sign-off runs beside them.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
@@ -360,10 +442,12 @@ listed in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and requests that meet
 - [doc/integration.rst](doc/integration.rst): pins, clocks, resets, supplies, port budgets, programming and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`
+- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`, and release 1.5's, with the clips run, from `eco2/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
 - [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, and in `handoff/spare/` those of the 1.4 layout with its spare list
+- [eco2/](eco2/): the RTL, model, testbench and bench-run patches of release 1.5, applied after those of release 1.2, and its edit list
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, in `handoff/spare/` those of the 1.4 layout with its spare list, and in `handoff/eco2/` those of the 1.5 layout with the spares used marked
 - [flow/compact/](flow/compact/): the floorplan, global placement, clock tree and settings of release 1.3
 - [flow/spare/](flow/spare/): the spare islands, the antenna stage and the settings of release 1.4
+- [flow/eco2/](flow/eco2/): the edit, the held nets' session, the routing and the final check of release 1.5
 - [runs/](runs/): the table of runs and the records of the runs that decided something
