@@ -52,6 +52,11 @@ Verdicts
        electrical; not applicable: levels, faults``. The release bars allow
        no open item, so the two listed slew items fail here; the record
        check now passes (16 of 16). 45 minutes
+   * - ``signoff run signoff/kenora_ec_eco2.toml``, the whole configuration
+       again in the same clone at 37ca653, with the recorded figures
+     - 37ca653
+     - ``SIGNOFF OPEN kenora_ec-eco2 (not signed off): 31 passed; open:
+       electrical; not applicable: levels, faults``, 41 minutes
    * - ``make SPARE_HOLD=1 spare-report spare-report-bad``, the 1.4 spare
        report and its bad cases with the report of 37ca653, in the same clone
      - 37ca653
