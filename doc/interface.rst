@@ -226,7 +226,7 @@ Stop requests
    * - ``CNV_STOP`` set
      - The link leaves service at the next converter cycle. ``cnv_stop_ack``
        rises within 16 cnv_clk cycles of the first cnv_clk edge after the
-       register write.
+       register write (the hclk edge that ends its data phase).
    * - ``DSP_STOP`` set
      - The link leaves service. ``dsp_stop_ack`` rises within 16 dsp_clk
        cycles of the first dsp_clk edge after the register write, once the
@@ -318,7 +318,8 @@ Only 32-bit word accesses are supported. A transfer with ``ahb_size`` other
 than 2, an unaligned address, an address outside the map, or a write to a
 read-only register gets a two-cycle ERROR response and changes nothing. Every
 OKAY response has no wait state. Fields marked RW read back the value last
-written, which is the value that is sent to the dsp domain.
+written, which is the value that is sent to the dsp domain. Bits that the
+table does not list read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -371,20 +372,28 @@ written, which is the value that is sent to the dsp domain.
      - result of the last completed read (0 after reset)
 
 ``STATUS`` bits 2 to 6 are synchronized copies of signals of the other
-domains, two or three hclk cycles late. ``DSP_IN_RESET`` and ``CNV_IN_RESET``
-read 1 while the domain's synchronized reset is asserted.
+domains, two or three hclk cycles late. They read 0 for the first four hclk
+cycles after ``hrst_n`` rises. ``TX_DRAINED`` reads 1 while the dsp domain is
+out of reset, holds the transmit path disabled, and has the CE unit, the
+interpolator and the transmit FIFO empty. ``DSP_IN_RESET`` and
+``CNV_IN_RESET`` are 1 from the assertion of the domain's reset until the 5th
+rising dsp_clk edge or the 3rd rising cnv_clk edge after the pin rises, which
+is one cycle after the domain's logic is released.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``CONTROL``, ``FRAMING`` or ``ECHO`` that is accepted marks the
-configuration dirty. When no update is in flight, the register port copies
-all three registers into its holding registers and sends them to the dsp
-domain by a four-phase handshake. ``CONFIG_PENDING`` is 1 from the write until
-the dsp side has acknowledged the update that carries it. Writes made while an
-update is in flight are kept in the registers and sent together by the next
-update. So the dsp domain sees the values of each update in write order, and
-may skip intermediate values.
+configuration dirty. A write that is refused or illegal sets only its
+``ERROR`` bit and leaves ``CONFIG_PENDING`` as it was. When no update is in
+flight, the register port copies all three registers into its holding
+registers and sends them to the dsp domain by a four-phase handshake.
+``CONFIG_PENDING`` is 1 from the write until the dsp side has acknowledged the
+update that carries it. It is also 1 from the fall of ``DSP_IN_RESET`` until
+the dsp side has acknowledged the configuration that the register port sends
+again after a dsp reset. Writes made while an update is in flight are kept in
+the registers and sent together by the next update. So the dsp domain sees
+the values of each update in write order, and may skip intermediate values.
 
 In the dsp domain an update is applied as follows.
 
@@ -406,10 +415,10 @@ Framing writes
 
 A write to ``FRAMING`` is accepted only while ``TX_ENABLE`` is 0,
 ``TX_DRAINED`` reads 1 and ``CONFIG_PENDING`` is 0. Otherwise the register
-is not changed and ``FRAMING_BUSY`` is set. The fields must satisfy
-9 <= ``SYMBOL_LOG2`` <= 13, ``EXTENSION`` and ``WINDOW`` multiples of 8,
-``WINDOW`` <= 256 and ``WINDOW`` <= ``EXTENSION`` <= 2N. An illegal
-combination is not written and sets ``FRAMING_ILLEGAL``. A write to
+is not changed and ``FRAMING_BUSY`` alone is set, whatever the fields. The
+fields must satisfy 9 <= ``SYMBOL_LOG2`` <= 13, ``EXTENSION`` and ``WINDOW``
+multiples of 8, ``WINDOW`` <= 256 and ``WINDOW`` <= ``EXTENSION`` <= 2N. An
+illegal combination is not written and sets ``FRAMING_ILLEGAL``. A write to
 ``ECHO`` with ``DELAY`` outside 8 to 1,000 is not written and sets
 ``ECHO_ILLEGAL``.
 
@@ -608,8 +617,8 @@ together.
    * - A dsp or cnv reset during a stop of its own domain
      - The acknowledge falls at once, also while the clock is stopped. Hold
        the reset for its minimum length after the clock returns. If the
-       request is still set after the release, the acknowledge rises again
-       within 16 cycles.
+       request is still set, the acknowledge rises again within 16 cycles of
+       its own clock after the reset pin rises.
    * - A dsp reset while cnv_clk is stopped
      - The dsp side discards the queued pairs and the unsent transmit
        samples by taking over the cnv pointers, which stand still. The cnv
