@@ -85,12 +85,13 @@ stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the chains are stitched after global placement"
 
 # Crossings
-# Each asynchronous reset port reaches only its own two-flop synchronizer.
+# Each reset port's release passes through its own two-flop synchronizer. Its assertion passes
+# through that synchronizer's clear at once, to every flop of its domain that has a reset.
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n", "cnv_rst_n", "hrst_n"]
 modes = ["func"]
-reason = "asserted at once and released through u_dsp_reset_sync, u_cnv_reset_sync and u_hclk_reset_sync"
+reason = "each assertion reaches at once, through the clear of its synchronizer, every flop of its domain that has a reset (the dsp domain through its reset tree); each release passes through u_dsp_reset_sync, u_cnv_reset_sync and u_hclk_reset_sync"
 
 # Configuration and read handshakes between hclk and dsp_clk
 [[crossing]]

@@ -107,7 +107,7 @@ set_false_path -hold -from [get_ports dsp_rst_n]
 set_max_delay 9.435 -ignore_clock_latency -from [get_ports cnv_rst_n]
 # cnv_rst_n has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports cnv_rst_n]
-# hrst_n is asynchronous and feeds only its synchronizer, so bound its wire as a crossing.
+# hrst_n is asynchronous and feeds only reset synchronizers, so bound its wire as a crossing.
 set_max_delay 9.435 -ignore_clock_latency -from [get_ports hrst_n]
 # hrst_n has no clock, so it has no hold relation.
 set_false_path -hold -from [get_ports hrst_n]
