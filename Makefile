@@ -262,8 +262,9 @@ include wire_table.mk
 # Release 1.4 spare cells
 include spare.mk
 
-# Release 1.5 metal-only change
-include eco2.mk
+# Release 1.6 RTL repairs. The metal-only change of release 1.5 (eco2.mk and the files it includes,
+# flow/eco2 and eco2/edit.tsv) is not part of the build since release 1.6; it runs at commit bd8f189.
+include repair.mk
 
 # Flow against sign-off timing
 include correlation.mk

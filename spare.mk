@@ -9,6 +9,7 @@ SPARE_RESULTS_DIR = $(SPARE_FLOW_DIR)/results
 SPARE_REPORTS_DIR = $(SPARE_FLOW_DIR)/reports
 SPARE_FINAL = $(SPARE_RESULTS_DIR)/6_final
 SPARE_CONFIG = signoff/kenora_ec_spare.toml
+SPARE_IMAGE = doc/layout_1v4.png
 
 .PHONY: layout-spare layout-image-spare
 
@@ -29,7 +30,7 @@ include spare_report.mk
 # Picture of the 1.4 placement with the spare islands marked, for the README and its record
 layout-image-spare: lp-src
 	@$(SPARE_MAKE) $(SPARE_REPORTS_DIR)/3_place.png
-	STAGE_INPUT=$(SPARE_RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=doc/layout_1v4.png IMAGE_SIZE=640 \
+	STAGE_INPUT=$(SPARE_RESULTS_DIR)/3_3_place_dp.def IMAGE_FILE=$(SPARE_IMAGE) IMAGE_SIZE=640 \
 	    MACRO_LEF_FILES=$(SPARE_FLOW_DIR)/views/$(SRAM_NAME).lef IMAGE_MARK=spare_ $(IMAGE) flow/image.py
 
 # Antenna ECO on the routed 1.4 layout

@@ -5,6 +5,7 @@ SPARE_EQUIV_DIR = build/equiv_spare
 SPARE_SIGNOFF_DIR = build/signoff_spare
 SPARE_VIEW_FILES = $(addprefix $(SPARE_FLOW_DIR)/views/,$(SRAM_NAME).lib $(SRAM_NAME).lef)
 SPARE_HANDOFF_LIST = $(SPARE_FLOW_DIR)/handoff/$(DESIGN_NAME)_spares.txt
+SPARE_HANDOFF_COMMITTED = handoff/spare
 
 # Cores for the sign-off runs below, or the command's own default when empty
 SPARE_SIGNOFF_CORES ?=
@@ -117,8 +118,8 @@ handoff-spare: $(call spare_layout,gds)
 
 handoff-views-spare: $(call spare_layout,gds)
 	@$(MAKE) --no-print-directory $(SPARE_HANDOFF_LIST)
-	@$(SPARE_HANDOFF_MAKE) handoff-views HANDOFF_COMMITTED=handoff/spare
-	cp $(SPARE_HANDOFF_LIST) handoff/spare/
+	@$(SPARE_HANDOFF_MAKE) handoff-views HANDOFF_COMMITTED=$(SPARE_HANDOFF_COMMITTED)
+	cp $(SPARE_HANDOFF_LIST) $(SPARE_HANDOFF_COMMITTED)/
 
 # Send make spare-handoff to these targets, since the pattern rule would run make handoff in the
 # 1.4 folder, where eco.mk and lp_checks.mk add the ECO's and the 1.2 views, and make
