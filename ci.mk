@@ -53,9 +53,12 @@ FINAL_LAYOUT = $(RESULTS_DIR)/6_final.odb
 ci-tables:
 	python3 scripts/gen_tables.py --check
 
-# Release 1.6: lock, design list, bench with the new runs, coverage and mutants on its RTL
+# Release 1.6: lock, design list, bench with the new runs, coverage and mutants on its RTL, the
+# converter link bench, and the new runs and the converter link bench seen failing on the release
+# 1.5 RTL
 ci-repair-function: repair-src
 	$(SIGNOFF) run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_repair_ci_function
+	$(MAKE) --no-print-directory -k repair-split repair-split-bad repair-before
 
 # The 1.6 layout through detailed routing, fill and the GDS, with its constraints and taps on the
 # placed layout

@@ -113,4 +113,104 @@ stops-repair: repair-src
 REPAIR_SIGNOFF_PARTS = handoff-repair signoff-repair check-clocks-repair check-abutments-repair \
     check-floorplan-repair check-floorplan-repair-bad reset-x-repair-rtl reset-x-repair scan-shift-repair \
     equiv-repair equiv-repair-bad check-gating-repair check-gating-repair-bad spare-report-repair \
-    spare-report-repair-bad stops-repair
+    spare-report-repair-bad stops-repair repair-split repair-split-bad repair-before
+
+# Release 1.6 bench on the release 1.5 RTL
+# The sources of release 1.6 without its RTL patch, so that the new tests can be seen failing on the
+# RTL that they were written against.
+REPAIR_BASE_DIR = $(REPAIR_DIR)/base
+REPAIR_BASE_PATCHES = $(filter-out repair/rtl.patch,$(REPAIR_PATCHES))
+
+.PHONY: repair-base-src repair-split repair-split-bad repair-before
+
+repair-base-src: $(REPAIR_BASE_DIR)/inputs.md5
+
+$(REPAIR_BASE_DIR)/inputs.md5: FORCE
+	@sums=$$(md5sum $(REPAIR_BASE_PATCHES) design.json $(sort $(shell find rtl model tb -type f)) \
+	    scripts/rebase_design.py) || exit 1; \
+	if [ -f $@ ] && [ "$$sums" = "$$(cat $@)" ]; then echo "repair-base-src: $(REPAIR_BASE_DIR) is up to date"; exit 0; fi; \
+	rm -rf $(REPAIR_BASE_DIR); mkdir -p $(REPAIR_BASE_DIR); \
+	cp -r rtl model tb design.json $(REPAIR_BASE_DIR)/; \
+	for patch in $(abspath $(REPAIR_BASE_PATCHES)); do \
+	    status=0; \
+	    patch -p1 -N -F0 --no-backup-if-mismatch -r - -d $(REPAIR_BASE_DIR) -i $$patch < /dev/null \
+	        > $(REPAIR_BASE_DIR)/patch.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || grep -qi 'fuzz\|reject\|hunk.*failed\|reversed' $(REPAIR_BASE_DIR)/patch.log; then \
+	        cat $(REPAIR_BASE_DIR)/patch.log; \
+	        echo "repair-base-src: $$patch does not apply exactly (exit $$status)"; rm -rf $(REPAIR_BASE_DIR); exit 1; \
+	    fi; \
+	done; \
+	rm -f $(REPAIR_BASE_DIR)/patch.log; \
+	python3 scripts/rebase_design.py $(REPAIR_BASE_DIR) > /dev/null || { rm -rf $(REPAIR_BASE_DIR); exit 1; }; \
+	echo "repair-base-src: $(REPAIR_BASE_DIR) holds the release 1.5 RTL with the release 1.6 bench"; \
+	echo "$$sums" > $@
+
+# Converter link at a reset assertion
+# The unit bench of cnv_link places by hand every value that the flops which the assertion reaches
+# can settle to. It must pass on the 1.6 RTL and fail on that of release 1.5, whose register set a
+# define selects.
+REPAIR_SPLIT_DIR = build/repair_split
+
+define repair_split_run
+mkdir -p $(REPAIR_SPLIT_DIR); \
+{ $(if $(3),echo +define+$(3);) \
+  printf '%s\n' $(1)/rtl/sync_bit.sv $(1)/rtl/reset_sync.sv $(1)/rtl/reset_tree.sv $(1)/rtl/cnv_link.sv \
+      $(1)/tb/cnv_link_split_tb.sv; } > $(REPAIR_SPLIT_DIR)/$(2).f; \
+echo "$(2): cnv_link_split_tb on $(1), simulator messages in $(REPAIR_SPLIT_DIR)/$(2).log"; \
+status=0; SIM_THREADS=$(BENCH_THREADS) tools/simulate.sh cnv_link_split_tb $(REPAIR_SPLIT_DIR)/$(2).f \
+    $(REPAIR_SPLIT_DIR)/$(2).log > $(REPAIR_SPLIT_DIR)/$(2).out 2>&1 || status=$$?; \
+grep -E 'placements, [0-9]+ failed|^BENCH' $(REPAIR_SPLIT_DIR)/$(2).out
+endef
+
+repair-split: repair-src
+	@$(call repair_split_run,$(REPAIR_SRC_DIR),split); \
+	if [ $$status -eq 0 ] && tail -1 $(REPAIR_SPLIT_DIR)/split.out | grep -qx 'BENCH PASS'; then \
+	    echo "REPAIR-SPLIT PASS: every settled value leaves both FIFOs of the 1.6 converter link consistent"; \
+	else \
+	    echo "REPAIR-SPLIT FAIL: see $(REPAIR_SPLIT_DIR)/split.out (exit $$status)"; exit 1; \
+	fi
+
+# Show the bench failing on the release 1.5 converter link, in each of its three scenarios
+repair-split-bad: repair-base-src
+	@$(call repair_split_run,$(REPAIR_BASE_DIR),split_1v5,SPLIT_RELEASE_1V5); \
+	scenarios=$$(grep -cE 'placements, [1-9][0-9]* failed' $(REPAIR_SPLIT_DIR)/split_1v5.out); \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(REPAIR_SPLIT_DIR)/split_1v5.out && [ $$scenarios -ge 3 ]; then \
+	    echo "PASS: cnv_link_split_tb rejected the release 1.5 converter link in $$scenarios scenarios"; \
+	else \
+	    echo "FAIL: cnv_link_split_tb did not reject the release 1.5 converter link (exit $$status, $$scenarios scenarios failed)"; \
+	    exit 1; \
+	fi
+
+# The new bench runs on the release 1.5 RTL
+# The aborts run and the register run with its readyout step, which pass on the 1.6 RTL in the
+# sign-off's bench, must fail on the RTL of release 1.5 with the faults that they were written for.
+REPAIR_BEFORE_DIR = build/repair_before
+REPAIR_BASE_RTL_FILES = $(if $(wildcard $(REPAIR_BASE_DIR)/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(REPAIR_BASE_DIR)/design.json"))["files"]))'))
+REPAIR_BASE_BENCH_FILES = $(if $(wildcard $(REPAIR_BASE_DIR)/design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(REPAIR_BASE_DIR)/design.json"))["bench"]["files"]))'))
+
+repair-before: repair-base-src
+	@mkdir -p $(REPAIR_BEFORE_DIR)
+	@{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; \
+	   echo "-v $(CELL_MODEL_DIR)/primitives.v"; echo "-v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v"; \
+	   printf '%s\n' $(REPAIR_BASE_RTL_FILES) $(REPAIR_BASE_DIR)/tb/models/$(SRAM_NAME).v $(REPAIR_BASE_BENCH_FILES); } \
+	    > $(REPAIR_BEFORE_DIR)/bench.f
+	@found=0; \
+	for entry in 'aborts:READ_DATA reads [0-9a-f]* for index 0x806, expected 0' \
+	        'regs:readyout: ahb_readyout is low at [0-9]* of [0-9]* falling edges'; do \
+	    run=$${entry%%:*}; message=$${entry#*:}; \
+	    echo "repair-before: +test=$$run on the release 1.5 RTL, simulator messages in $(REPAIR_BEFORE_DIR)/$$run.log"; \
+	    status=0; SIM_THREADS=$(BENCH_THREADS) tools/simulate.sh kenora_ec_tb $(REPAIR_BEFORE_DIR)/bench.f \
+	        $(REPAIR_BEFORE_DIR)/$$run.log +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	        > $(REPAIR_BEFORE_DIR)/$$run.out 2>&1 || status=$$?; \
+	    grep -m2 -E "$$message" $(REPAIR_BEFORE_DIR)/$$run.out | sed 's/^.*\.sv:[0-9]*: //'; \
+	    if [ $$status -ne 0 ] && grep -qE "$$message" $(REPAIR_BEFORE_DIR)/$$run.out; then \
+	        found=$$((found + 1)); \
+	    else \
+	        echo "repair-before: the $$run run did not fail on the release 1.5 RTL with its fault (exit $$status)"; \
+	    fi; \
+	done; \
+	if [ $$found -eq 2 ]; then \
+	    echo "REPAIR-BEFORE PASS: the aborts and readyout runs fail on the release 1.5 RTL with the faults they cover"; \
+	else \
+	    echo "REPAIR-BEFORE FAIL: $$found of 2 runs failed as they must"; exit 1; \
+	fi
