@@ -5,11 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
 requirements, R22 and R23 from the plan of release 1.2, R24 to R28 from
-the plan of release 1.3, R29 to R34 from the plan of release 1.4, and R35
-to R38 from the plan of release 1.5. Each row gives the failing case, its
+the plan of release 1.3, R29 to R34 from the plan of release 1.4, R35
+to R38 from the plan of release 1.5, and R39 to R41 from three faults of the
+release 1.5 RTL that release 1.6 repairs. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
-otherwise.
+otherwise. The checks of rows R35 to R38 ran on release 1.5, whose metal-only
+change is not part of the build since release 1.6; they run at commit
+bd8f189.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +407,42 @@ otherwise.
        before it moves any pin. No diode was taken, since no new net broke an
        antenna rule.
      - the 1.5 edit stage, whose log lists each cleared instance and net
+   * - R39
+     - An hclk reset while dsp_clk is stopped left the dsp side holding an
+       aborted read. When the clock returned the dsp side answered it, and
+       the register port took that answer as the answer of the next read,
+       so ``READ_DATA`` gave the word of another index. A configuration
+       request still in the dsp side's synchronizer could complete the same
+       way against the next update.
+     - high
+     - ``hrst_n`` reaches the dsp side through a reset synchronizer of its
+       own, which clears both request synchronizers and the read's
+       acknowledge, busy and start flags at once. The configuration loads
+       follow a registered apply pulse, and ``RESIDUAL_PEAK`` and
+       ``CLIP_COUNT`` restart on the echo core's answer, so the assertion
+       cannot cut either in half.
+     - the aborts run of the bench, and ``make repair-before``, which shows
+       it failing on the release 1.5 RTL
+   * - R40
+     - A cnv or dsp reset asserted inside the capture window of a converter
+       FIFO update could leave the binary and Gray copies of a pointer
+       disagreeing, or publish a half-written FIFO word, so the link stalled
+       or lost and repeated samples until both domains were reset.
+     - high
+     - Each pointer is one Gray register. FIFO words are written into the
+       free slot from registers that no reset clears and are published only
+       by the pointer step. A transmit push is staged one edge behind a flag
+       that the dsp reset clears.
+     - ``make repair-split`` (the converter link bench, every settled value
+       of each flop the assertion reaches) and its bad case ``make
+       repair-split-bad`` on the release 1.5 RTL
+   * - R41
+     - ``ahb_readyout`` was low through every hclk reset, against the rule
+       of the AMBA AHB-Lite protocol specification (Clock and reset) that a
+       slave keeps HREADYOUT high in reset, and an IDLE or BUSY in the first
+       cycle after the reset got a wait state.
+     - medium
+     - A flag in the response flops marks a transfer held in its data phase,
+       and ``ahb_readyout`` is low in reset for that transfer alone.
+     - the readyout cases of the regs run and the every-run check of
+       ``ahb_readyout`` in reset, and ``make repair-before``

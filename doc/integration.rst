@@ -366,6 +366,9 @@ clock of its domain running.
      - hclk
      - the 2nd rising hclk edge after ``hrst_n`` rises
 
+``hrst_n`` also resets the dsp side's request synchronizers and read state
+at once, and releases them at the 2nd rising dsp_clk edge after it rises.
+
 After a dsp reset the dsp side reports ready to the link 25 dsp_clk cycles
 after its release, counted while it sees the cnv domain out of reset.
 ``tx_ready`` stays low until the register port has sent the whole
@@ -538,10 +541,12 @@ constraints differ only in the register that the dsp_clk port budgets take
 as their reference. Its timing models are built again from the 1.5 layout,
 since the ``ID`` edit lengthens the register port's read path into
 ``rdata_q[8]`` and the ``CLIP_COUNT`` clear lengthens the counter's paths.
-The views come from ``make handoff-eco2`` and are kept in ``handoff/eco2/``
-by ``make handoff-views-eco2``, with the spare list beside them, which marks
-the 46 spares that the change uses. Integrate release 1.5 with the views in
+The views were made by ``make handoff-eco2`` and are kept in
+``handoff/eco2/``, with the spare list beside them, which marks the 46 spares
+that the change uses. Integrate release 1.5 with the views in
 ``handoff/eco2/``, and tell it from 1.4 in software by version 3 in ``ID``.
+The metal-only change is not part of the build since release 1.6, so its
+views are made at commit bd8f189.
 
 These arcs of the 1.5 models differ from those of 1.4 by more than 5 ps (the
 largest change of each group). Every other arc agrees within 5 ps.
@@ -574,6 +579,18 @@ largest change of each group). Every other arc agrees within 5 ps.
      - up to +0.015 ns
      - up to +0.009 ns
      - within 5 ps
+
+Release 1.6 is a new layout of the 1.5 function with three RTL repairs,
+made by the release 1.4 flow with its spare islands. Its views come from
+``make handoff-repair`` and are kept in ``handoff/repair/`` by ``make
+handoff-views-repair``, with the spare list of its own islands beside them.
+Its abstract has the size, pins and supplies of release 1.4, and its timing
+models and constraints follow its own clock tree. ``ahb_readyout`` is high in
+reset but for a transfer held in its data phase, and ``hrst_n`` also drives a
+reset synchronizer in dsp_clk, so keep hclk's reset tree free of glitches even
+while dsp_clk is stopped. ``ID`` still reads version 3, so software cannot
+tell 1.6 from 1.5 by it. Integrate release 1.6 with the views in
+``handoff/repair/``.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +649,10 @@ largest change of each group). Every other arc agrees within 5 ps.
      - yes
    * - spare list with the spares used (release 1.5)
      - ``handoff/eco2/kenora_ec_spares.txt``
+     - all
+     - yes
+   * - spare list (release 1.6)
+     - ``handoff/repair/kenora_ec_spares.txt``
      - all
      - yes
 

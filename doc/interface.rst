@@ -14,7 +14,10 @@ Ports
 Every input is sampled on the rising edge of the clock named in the table,
 except ``adc_data``, which is sampled on the falling edge of cnv_clk. Every
 output is driven from a register of the named clock, except
-``ahb_readyout``, which also depends on the hclk reset synchronizer.
+``ahb_readyout`` and ``dac_data``. ``ahb_readyout`` also depends on the hclk
+reset synchronizer, and is high in reset except in the data phase of a
+transfer that the reset holds (see Resets). ``dac_data`` reads 0 whenever
+``dac_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -286,30 +289,47 @@ that meet.
    * - ``hrst_n``
      - 8 hclk periods (107 ns)
      - Returns every register to its default, releases both stop requests,
-       aborts a pending read and clears the error bits. A configuration
-       update whose request the dsp side has already seen completes there
-       with the values it carried. One that the dsp side has not seen,
+       aborts a pending read and clears the error bits. It also clears the
+       dsp side's request synchronizers and read state at once, even while
+       dsp_clk is stopped, so the dsp side never finishes a round that the
+       reset has dropped. A configuration update that the dsp side has
+       already taken completes there with the values it carried, and stays
+       acknowledged until the dsp side sees the request low. One whose
+       request has not passed the dsp side's synchronizer, for example
        because dsp_clk is stopped, is never applied. The register port then
-       waits for the dsp side's acknowledge to fall, shows
-       ``CONFIG_PENDING``, and sends the defaults by a normal update. In the
-       same way ``READ_PENDING`` reads 1 until the dsp side has dropped the
-       acknowledge of an aborted read, and a ``READ_SELECT`` write meanwhile
-       sets ``READ_BUSY``.
+       shows ``CONFIG_PENDING``, waits for the acknowledge to be low, and
+       sends the defaults by a normal update, which completes once dsp_clk
+       runs. After an hclk reset
+       ``READ_PENDING`` reads 1 for the first four hclk cycles after
+       ``hrst_n`` rises, whether or not a read was aborted and whether or not
+       dsp_clk runs. A ``READ_SELECT`` write after that starts a new read,
+       which the dsp side answers once dsp_clk runs.
 
 A reset of one domain never changes a register of a running domain, except
 through the documented effects above. The converter FIFO pointers are
 cleared only while both the dsp and the cnv domain are in reset. No port
 accepts a transfer while the logic behind it is in reset: ``tx_ready`` and
-``ahb_readyout`` are low and ``dac_valid`` is low.
+``dac_valid`` are low, and the register port holds a transfer in its data
+phase with ``ahb_readyout`` low. Otherwise ``ahb_readyout`` is high in reset,
+so an IDLE or BUSY transfer gets an OKAY with no wait state at any time.
 
 ``dac_valid`` falls as soon as ``cnv_rst_n`` does. The converter must ignore
 the DAC interface from the assertion of ``cnv_rst_n``, because a reset near
 the end of a cycle can reach the pin after the converter has taken the
-sample, which is then sent twice.
+sample, which is then sent twice. A reset that meets the rising edge that
+ends a cycle in service leaves that cycle counted or not as a whole, and the
+FIFOs consistent either way. Inside the capture window of that edge the cycle
+can be counted although ``dac_valid`` fell before the edge, and its sample is
+then not sent again.
 
-An AHB transfer whose address phase falls in the first hclk cycle after
-``hrst_n`` rises is captured, held with ``ahb_readyout`` low until the
-internal reset is released, and then completed normally.
+An AHB transfer whose address phase is sampled at the last rising hclk edge
+before ``hrst_n`` rises or at the first one after it is held in its data phase
+with ``ahb_readyout`` low until the internal reset is released, at the second
+rising edge after ``hrst_n`` rises, and then completed normally. One sampled
+at that second edge has no wait state. The port returns to idle after three
+rising edges in a row with ``ahb_ready`` low, also from a held data phase, so
+a transfer sampled earlier in the reset ends during the reset with an OKAY,
+read data 0 and no write.
 
 Register map
 ------------
@@ -331,7 +351,7 @@ table does not list read 0, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4B45, [15:8] version (3 from release 1.5, 2 in
+     - [31:16] 0x4B45, [15:8] version (3 in releases 1.5 and 1.6, 2 in
        releases 1.1 to 1.4, 1 in release 1.0), [7:0] LANES
    * - 0x004
      - ``CONTROL``
@@ -432,7 +452,7 @@ dsp domain is in reset, the read stays pending and completes after the
 domain runs again. A read that a dsp reset meets before the dsp side has
 answered is answered after the release, from the state after the reset. One
 whose answer is already crossing is given under Requests that meet. An hclk
-reset aborts the read.
+reset aborts the read at once, also while dsp_clk is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -633,14 +653,17 @@ together.
        The defaults leave ``TX_ENABLE`` and ``LINK_ENABLE`` at 0, so the
        link stays out of service until they are written again.
    * - An hclk reset during a configuration update or a read
-     - An update that the dsp side has seen completes there with the values
-       it carried, and one that it has not seen is dropped. The holding
-       registers never change while the dsp side may be taking them. A
-       pending read is aborted and its answer is dropped. The defaults are
-       then sent by a normal update. A read of ``RESIDUAL_PEAK`` that the
-       dsp side has answered has restarted the peak, and from release 1.5
-       one of ``CLIP_COUNT`` has restarted the count, although the answer
-       never reaches ``READ_DATA``.
+     - An update that the dsp side has taken completes there with the
+       values it carried, and one whose request is still in the dsp side's
+       synchronizer is dropped. The holding registers never change while the
+       dsp side may be taking them. A pending read is aborted and its answer
+       is dropped, also when dsp_clk is stopped and returns after the reset.
+       The defaults are then sent by a normal update, and ``READ_PENDING``
+       reads 1 for the first four hclk cycles after ``hrst_n`` rises. A read
+       of ``RESIDUAL_PEAK`` or ``CLIP_COUNT`` that has reached the echo core
+       before the reset, four rising dsp_clk edges after the ``READ_SELECT``
+       write, still restarts the peak or the count when the core answers,
+       although the answer never reaches ``READ_DATA``.
    * - A dsp reset during a configuration update
      - If the request is still up at the release, the dsp side takes the
        update again. The register port then sends the whole configuration

@@ -85,12 +85,12 @@ reason = "scan flops replace the flops after the floorplan, and the chains are s
 # Crossings
 # Each reset port's release passes through a two-flop synchronizer of the domain it resets. Its
 # assertion passes through that synchronizer's clear at once, to every flop of the domain that has
-# a reset, and hrst_n's also reaches the dsp side's read and configuration handshakes.
+# a reset, and hrst_n's also reaches the dsp side's request synchronizers and read state.
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n", "cnv_rst_n", "hrst_n"]
 modes = ["func"]
-reason = "each assertion reaches at once, through the clear of its synchronizer, every flop of its domain that has a reset (the dsp domain through its reset tree), and hrst_n also, through u_hclk_reset_to_dsp, the request synchronizers, acknowledges, busy and start flops of u_dsp_regs; each release passes through u_dsp_reset_sync, u_cnv_reset_sync, u_hclk_reset_sync and u_hclk_reset_to_dsp"
+reason = "each assertion reaches at once, through the clear of its synchronizer, every flop of its domain that has a reset (the dsp domain through its reset tree), and hrst_n also, through u_hclk_reset_to_dsp, the request synchronizers and the read's acknowledge, busy and start flops of u_dsp_regs; each release passes through u_dsp_reset_sync, u_cnv_reset_sync, u_hclk_reset_sync and u_hclk_reset_to_dsp"
 
 # Configuration and read handshakes between hclk and dsp_clk
 [[crossing]]
@@ -143,18 +143,18 @@ reason = "reset status of each domain into u_cnv_link.u_dsp_reset_to_cnv, u_cnv_
 # Converter FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cnv_link.tx_wr_gray", "u_cnv_link.rx_rd_gray", "u_cnv_link.tx_rd_gray", "u_cnv_link.rx_wr_gray"]
-reason = "Gray-coded FIFO pointers into the g_to_cnv and g_to_dsp synchronizers"
+from = ["u_cnv_link.tx_wr_gray", "u_cnv_link.rx_rd_gray", "u_cnv_link.cnv_pointer_gray"]
+reason = "Gray-coded FIFO pointers into the g_to_cnv and g_to_dsp synchronizers; the cnv side's one pointer, the transmit read and receive write position, feeds both g_to_dsp banks"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cnv_link.tx_memory"]
-reason = "transmit FIFO words, read into dac_data_q only at entries that the synchronized write pointer (g_to_cnv u_tx_wr_sync) shows as written"
+reason = "transmit FIFO words, written at the free slot ahead of the write pointer and read into dac_data_q only at entries that the synchronized write pointer (g_to_cnv u_tx_wr_sync) shows as written"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cnv_link.rx_memory"]
-reason = "receive FIFO words, read into the head registers only at entries that the synchronized write pointer (g_to_dsp u_rx_wr_sync) shows as written"
+reason = "receive FIFO words, written at the free slot ahead of the cnv pointer and read into the head registers only at entries that the synchronized pointer (g_to_dsp u_rx_wr_sync) shows as written"
 
 # Area target of release 1.3, 80% of the release's bound of 7,340,000 um2, which releases 1.4 to 1.6 keep
 [[goal]]
