@@ -54,11 +54,11 @@ ci-tables:
 	python3 scripts/gen_tables.py --check
 
 # Release 1.6: lock, design list, bench with the new runs, coverage and mutants on its RTL, the
-# converter link bench, and the new runs and the converter link bench seen failing on the release
-# 1.5 RTL
+# converter link bench, the new runs and the converter link bench seen failing on the release 1.5
+# RTL, and the proof of CLIP_COUNT's rule with its bad cases
 ci-repair-function: repair-src
 	$(SIGNOFF) run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_repair_ci_function
-	$(MAKE) --no-print-directory -k repair-split repair-split-bad repair-before
+	$(MAKE) --no-print-directory -k repair-split repair-split-bad repair-before repair-monitor-words repair-monitor-words-bad
 
 # The 1.6 layout through detailed routing, fill and the GDS, with its constraints and taps on the
 # placed layout

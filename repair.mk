@@ -113,7 +113,8 @@ stops-repair: repair-src
 REPAIR_SIGNOFF_PARTS = handoff-repair signoff-repair check-clocks-repair check-abutments-repair \
     check-floorplan-repair check-floorplan-repair-bad reset-x-repair-rtl reset-x-repair scan-shift-repair \
     equiv-repair equiv-repair-bad check-gating-repair check-gating-repair-bad spare-report-repair \
-    spare-report-repair-bad stops-repair repair-split repair-split-bad repair-before
+    spare-report-repair-bad stops-repair repair-split repair-split-bad repair-before repair-monitor-words \
+    repair-monitor-words-bad
 
 # Release 1.6 bench on the release 1.5 RTL
 # The sources of release 1.6 without its RTL patch, so that the new tests can be seen failing on the
@@ -213,4 +214,51 @@ repair-before: repair-base-src
 	    echo "REPAIR-BEFORE PASS: the aborts and readyout runs fail on the release 1.5 RTL with the faults they cover"; \
 	else \
 	    echo "REPAIR-BEFORE FAIL: $$found of 2 runs failed as they must"; exit 1; \
+	fi
+
+# CLIP_COUNT proof
+# The count task starts from any state, so it covers the answer at 0xFFFFFFFF that no run of the
+# bench reaches, and an answer of the echo core to a read that an hclk reset has aborted. The reach
+# task shows that such an answer occurs, with and without a clip.
+REPAIR_MONITOR_DIR = build/repair_monitor_words
+REPAIR_MONITOR_COPY = python3 tests/monitor_words_1v6/make_copy.py $(REPAIR_SRC_DIR)/rtl/dsp_regs.sv \
+    $(REPAIR_MONITOR_DIR)/dsp_regs.sv
+REPAIR_MONITOR_PROOF = sed -e 's|@COPY_DIR@|$(REPAIR_MONITOR_DIR)|' -e 's|@SOURCE_DIR@|$(REPAIR_SRC_DIR)/rtl|' \
+    tests/monitor_words_1v6/clip_count.sby | sby -f -j 2 --prefix $(REPAIR_MONITOR_DIR)/proof
+
+.PHONY: repair-monitor-words repair-monitor-words-bad
+
+repair-monitor-words: repair-src
+	@mkdir -p $(REPAIR_MONITOR_DIR); rm -rf $(REPAIR_MONITOR_DIR)/proof_*
+	@$(REPAIR_MONITOR_COPY)
+	@echo "repair-monitor-words: proving the count and reach tasks, logs in $(REPAIR_MONITOR_DIR)/proof_*"
+	@status=0; $(REPAIR_MONITOR_PROOF) > $(REPAIR_MONITOR_DIR)/proof.log 2>&1 || status=$$?; \
+	grep -E '\] (summary: +reached|DONE)' $(REPAIR_MONITOR_DIR)/proof.log; \
+	passed=$$(grep -c 'DONE (PASS' $(REPAIR_MONITOR_DIR)/proof.log); \
+	reached=$$(grep -c 'summary: *reached cover statement' $(REPAIR_MONITOR_DIR)/proof.log); \
+	if [ $$status -eq 0 ] && [ $$passed -eq 2 ] && [ $$reached -eq 2 ]; then \
+	    echo "REPAIR-MONITOR-WORDS PASS: CLIP_COUNT follows its rule at every edge from any state"; \
+	else \
+	    echo "REPAIR-MONITOR-WORDS FAIL: $$passed of 2 tasks passed, $$reached of 2 covers reached (exit $$status), see $(REPAIR_MONITOR_DIR)/proof.log"; \
+	    exit 1; \
+	fi
+
+# Show the count task failing on each fault of the count's logic
+repair-monitor-words-bad: repair-src
+	@mkdir -p $(REPAIR_MONITOR_DIR); found=0; \
+	for mutant in clear-index bit-zero saturation-first; do \
+	    rm -rf $(REPAIR_MONITOR_DIR)/proof_*; \
+	    $(REPAIR_MONITOR_COPY) --mutant $$mutant || exit 1; \
+	    status=0; $(REPAIR_MONITOR_PROOF) -T count > $(REPAIR_MONITOR_DIR)/bad_$$mutant.log 2>&1 || status=$$?; \
+	    grep -E 'failed assertion|DONE' $(REPAIR_MONITOR_DIR)/bad_$$mutant.log; \
+	    if [ $$status -ne 0 ] && grep -q 'proof_count\] DONE (FAIL' $(REPAIR_MONITOR_DIR)/bad_$$mutant.log; then \
+	        found=$$((found + 1)); \
+	    else \
+	        echo "FAIL: the count task did not reject the $$mutant mutant (exit $$status)"; \
+	    fi; \
+	done; \
+	if [ $$found -eq 3 ]; then \
+	    echo "PASS: the proof rejected all 3 mutants"; \
+	else \
+	    echo "FAIL: the proof rejected $$found of 3 mutants"; exit 1; \
 	fi
