@@ -75,7 +75,9 @@ equiv: $(EQUIV_INPUTS)
 	fi
 
 # Show the proof failing on a copy of the netlist with one NAND2 swapped for a NOR2. The proof
-# must name that gate, so that a netlist which already differs from the RTL fails here too.
+# must name that gate, so that a netlist which already differs from the RTL fails here too. Where
+# the difference shows only some cycles later at a port, the proof names no cell, and then the
+# proof of the same netlist without the swap must have passed in the same folder instead.
 define equiv_bad_case
 $(1): $$(EQUIV_INPUTS)
 	@python3 tests/cases/equiv_bad/swap_gate.py $$(EQUIV_FUNCTIONAL) $$(EQUIV_DIR)/netlist/$(1).v \
@@ -87,6 +89,9 @@ $(1): $$(EQUIV_INPUTS)
 	    --netlist $$(EQUIV_DIR)/netlist/$(1).v $$(EQUIV_GUIDE) | tee -a $$(EQUIV_DIR)/$(1).log || status=$$$$?; \
 	if [ $$$$status -eq 1 ] && grep -q "^prove: suspect cell $$$$instance " $$(EQUIV_DIR)/$(1).log; then \
 	    echo "PASS: the proof found the swapped gate $$$$instance"; \
+	elif [ $$$$status -eq 1 ] && ! grep -q "^prove: suspect cell " $$(EQUIV_DIR)/$(1).log \
+	        && grep -q '"verdict": "EQUIVALENT"' $$(EQUIV_DIR)/proof_$$(EQUIV_STAGE)/report.json 2>/dev/null; then \
+	    echo "PASS: the proof rejected the netlist with $$$$instance swapped ($$$$(sed -n 's/^prove: the designs differ/the designs differ/p' $$(EQUIV_DIR)/$(1).log)), and passed it without the swap"; \
 	elif [ $$$$status -eq 1 ]; then \
 	    echo "FAIL: the proof found a difference but did not name the swapped gate $$$$instance"; exit 1; \
 	else \
