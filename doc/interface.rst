@@ -311,7 +311,9 @@ cleared only while both the dsp and the cnv domain are in reset. No port
 accepts a transfer while the logic behind it is in reset: ``tx_ready`` and
 ``dac_valid`` are low, and the register port holds a transfer in its data
 phase with ``ahb_readyout`` low. Otherwise ``ahb_readyout`` is high in reset,
-so an IDLE or BUSY transfer gets an OKAY with no wait state at any time.
+so an IDLE or BUSY transfer gets an OKAY with no wait state at any time. The
+response flops have no reset, so at power-up ``ahb_readyout`` is defined from
+the first rising hclk edge with ``ahb_ready`` high.
 
 ``dac_valid`` falls as soon as ``cnv_rst_n`` does. The converter must ignore
 the DAC interface from the assertion of ``cnv_rst_n``, because a reset near
