@@ -21,6 +21,10 @@ include flow/lp/settings.mk
 include flow/compact/settings.mk
 include flow/spare/settings.mk
 endif
+# Release 1.6 builds with the settings of releases 1.2 to 1.4 and its own on top
+ifeq ($(RELEASE_REPAIR),1)
+include flow/repair/settings.mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow

@@ -43,12 +43,13 @@ REPAIR_RTL_FILES = $(if $(wildcard $(REPAIR_DESIGN)),$(shell python3 -c 'import 
 REPAIR_BENCH_FILES = $(if $(wildcard $(REPAIR_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(REPAIR_DESIGN)"))["bench"]["files"]))'))
 
 # Layout
-# Release 1.6 is laid out by the release 1.4 flow, islands included, with its own sources, folder,
-# configuration and hand-off folder. Its targets are those of release 1.4 run with these settings.
+# Release 1.6 is laid out by the release 1.4 flow, islands included, with the settings of
+# flow/repair/ on top and its own sources, folder, configuration and hand-off folder. Its targets
+# are those of release 1.4 run with these settings.
 REPAIR_FLOW_DIR = $(REPAIR_DIR)/flow
 REPAIR_RESULTS_DIR = $(REPAIR_FLOW_DIR)/results
 REPAIR_CONFIG = signoff/kenora_ec_repair.toml
-REPAIR_SETTINGS = SPARE_DIR=$(REPAIR_DIR) SPARE_CONFIG=$(REPAIR_CONFIG) SPARE_IMAGE=doc/layout_1v6.png \
+REPAIR_SETTINGS = RELEASE_REPAIR=1 SPARE_DIR=$(REPAIR_DIR) SPARE_CONFIG=$(REPAIR_CONFIG) SPARE_IMAGE=doc/layout_1v6.png \
     SPARE_CHECKS_DIR=build/repair_checks SPARE_EQUIV_DIR=build/equiv_repair SPARE_SIGNOFF_DIR=build/signoff_repair \
     SPARE_GATING_RUN=build/signoff_repair_gating SPARE_GATING_BAD_RUN=build/signoff_repair_gating_bad \
     SPARE_HANDOFF_COMMITTED=handoff/repair LP_DESIGN=$(REPAIR_DESIGN) LP_RTL_FILES="$(REPAIR_RTL_FILES)"

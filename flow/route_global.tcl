@@ -25,6 +25,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Check slew again where a release asks for it, since the timing repairs can leave a buffer
+# driving a long wire
+if {[info exists ::env(SLEW_REPAIR_MARGIN)] && $::env(SLEW_REPAIR_MARGIN) ne ""} {
+    repair_design -slew_margin $::env(SLEW_REPAIR_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 

@@ -58,3 +58,7 @@ eco2_layout6,2026-12-27,d0026aa-,final,,,,,,0,,changed nets at twice the layers'
 eco2_layout7,2026-12-27,d0026aa-,final,,-4.826,,,,0,,weak bits cleared at their flops with the first carry's enable held off: the answer decode then runs the carry chain; dropped
 eco2_layout8,2026-12-27,d0026aa-,final,,,,,,0,,single branch of net8582 and three times the spacing: detours, first legs up to 2.31 ns; dropped
 eco2_final,2026-12-27,720d409,final,,0.331,0.000,0.088,,0,,release 1.5 edit as released: 46 spares; 91 nets rerouted; setup met at every corner; 20 pins over the slew limit (worst 0.904 ns) listed; runs/eco2_1v5.rst
+repair_trial,2026-12-27,41df18c-,final,86284,0.689,0.000,0.081,3,0,,release 1.4 flow on the release 1.5 sources in build/repair: the 1.6 build's first run
+repair_layout1,2026-12-27,d4114a5-,final,,0.502,0.000,0.107,6,0,,first 1.6 RTL with the configuration acknowledge in the hclk handshake reset; dropped for the RTL change below
+repair_layout2,2026-12-27,d4114a5,final,85473,0.558,0.000,0.043,24,0,,1.6 RTL with the configuration acknowledge kept; sign-off's gate simulation saw ahb_readyout low at one edge in reset from a random start value
+repair_layout3,2026-12-27,3be5dbb,final,85726,0.445,0.000,0.091,14,0,,held-transfer flag cleared by a high ahb_ready in an ERROR response's first cycle; gate simulation passes; sign-off's slew 5 pins over 0.75 ns (worst 0.857 ns) on 1.7 mm nets that the setup repair's inverters drive after the slew repair
