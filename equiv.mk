@@ -90,7 +90,7 @@ $(1): $$(EQUIV_INPUTS)
 	if [ $$$$status -eq 1 ] && grep -q "^prove: suspect cell $$$$instance " $$(EQUIV_DIR)/$(1).log; then \
 	    echo "PASS: the proof found the swapped gate $$$$instance"; \
 	elif [ $$$$status -eq 1 ] && ! grep -q "^prove: suspect cell " $$(EQUIV_DIR)/$(1).log \
-	        && grep -q '"verdict": "EQUIVALENT"' $$(EQUIV_DIR)/proof_$$(EQUIV_STAGE)/report.json 2>/dev/null; then \
+	        && grep -qE '"verdict": ?"EQUIVALENT"' $$(EQUIV_DIR)/proof_$$(EQUIV_STAGE)/report.json 2>/dev/null; then \
 	    echo "PASS: the proof rejected the netlist with $$$$instance swapped ($$$$(sed -n 's/^prove: the designs differ/the designs differ/p' $$(EQUIV_DIR)/$(1).log)), and passed it without the swap"; \
 	elif [ $$$$status -eq 1 ]; then \
 	    echo "FAIL: the proof found a difference but did not name the swapped gate $$$$instance"; exit 1; \
