@@ -9,6 +9,7 @@ SPARE_HANDOFF_COMMITTED = handoff/spare
 
 # Cores for the sign-off runs below, or the command's own default when empty
 SPARE_SIGNOFF_CORES ?=
+# With SIGNOFF_RECORD=1 the whole run writes its main figures to runs/signoff.csv for the record check.
 SPARE_SIGNOFF = $(TASKSET) $(SIGNOFF) run $(SPARE_CONFIG) -D flow=$(SPARE_FLOW_DIR) \
     $(if $(SPARE_SIGNOFF_CORES),-j $(SPARE_SIGNOFF_CORES))
 
@@ -175,7 +176,7 @@ check-gating-spare-bad: $(call spare_layout,finish) $(SPARE_GATING_BAD_RUN)/acti
 
 # Whole 1.4 configuration
 signoff-spare: lp-src $(call spare_layout,gds)
-	$(SPARE_SIGNOFF) --out $(SPARE_SIGNOFF_DIR)
+	$(SPARE_SIGNOFF) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out $(SPARE_SIGNOFF_DIR)
 
 # Parts of make signoff-1v4 after layout-spare, which take the 1.4 layout as it left it. The stop
 # record of the 1.2 RTL stands for release 1.4, whose RTL is the same, so no stops run is made.

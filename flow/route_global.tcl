@@ -28,7 +28,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # Check slew again where a release asks for it, since the timing repairs can leave a buffer
 # driving a long wire
 if {[info exists ::env(SLEW_REPAIR_MARGIN)] && $::env(SLEW_REPAIR_MARGIN) ne ""} {
-    repair_design -slew_margin $::env(SLEW_REPAIR_MARGIN)
+    repair_design -slew_margin $::env(SLEW_REPAIR_MARGIN) -max_wire_length $::env(SLEW_REPAIR_MAX_WIRE)
 }
 detailed_placement
 global_route -end_incremental
