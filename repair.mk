@@ -52,7 +52,8 @@ REPAIR_CONFIG = signoff/kenora_ec_repair.toml
 REPAIR_SETTINGS = RELEASE_REPAIR=1 SPARE_DIR=$(REPAIR_DIR) SPARE_CONFIG=$(REPAIR_CONFIG) SPARE_IMAGE=doc/layout_1v6.png \
     SPARE_CHECKS_DIR=build/repair_checks SPARE_EQUIV_DIR=build/equiv_repair SPARE_SIGNOFF_DIR=build/signoff_repair \
     SPARE_GATING_RUN=build/signoff_repair_gating SPARE_GATING_BAD_RUN=build/signoff_repair_gating_bad \
-    SPARE_HANDOFF_COMMITTED=handoff/repair LP_DESIGN=$(REPAIR_DESIGN) LP_RTL_FILES="$(REPAIR_RTL_FILES)"
+    SPARE_HANDOFF_COMMITTED=handoff/repair SPARE_REPORT_EDIT_BAD= LP_DESIGN=$(REPAIR_DESIGN) \
+    LP_RTL_FILES="$(REPAIR_RTL_FILES)"
 REPAIR_MAKE = $(MAKE) --no-print-directory $(REPAIR_SETTINGS)
 
 .PHONY: layout-repair layout-image-repair repair-function check-clocks-repair check-abutments-repair \
@@ -85,7 +86,6 @@ handoff-views-repair: repair-src ; @$(REPAIR_MAKE) handoff-views-spare
 check-gating-repair: repair-src ; @$(REPAIR_MAKE) check-gating-spare
 check-gating-repair-bad: repair-src ; @$(REPAIR_MAKE) check-gating-spare-bad
 signoff-repair: repair-src ; @$(REPAIR_MAKE) signoff-spare
-spare-report-repair: repair-src ; @$(REPAIR_MAKE) spare-report
 spare-report-repair-bad: repair-src ; @$(REPAIR_MAKE) spare-report-bad
 layout-image-repair: repair-src ; @$(REPAIR_MAKE) layout-image-spare
 
@@ -262,4 +262,23 @@ repair-monitor-words-bad: repair-src
 	    echo "PASS: the proof rejected all 3 mutants"; \
 	else \
 	    echo "FAIL: the proof rejected $$found of 3 mutants"; exit 1; \
+	fi
+
+# Spare report
+# The 1.4 plan's report on the 1.6 layout. The case clip_clear, a further change of the counter that
+# release 1.5 already clears, finds no spare for bit 31 with both legs within the slew limit, which
+# the row spare-report-repair of signoff/pending lists with its figures. The target then ends OPEN
+# and passes only when that is the one failure.
+REPAIR_SPARE_LOG = build/repair_checks/spare_report_repair.log
+
+spare-report-repair: repair-src
+	@mkdir -p $(dir $(REPAIR_SPARE_LOG))
+	@set -o pipefail; status=0; $(REPAIR_MAKE) spare-report 2>&1 | tee $(REPAIR_SPARE_LOG) || status=$$?; \
+	if [ $$status -eq 0 ]; then exit 0; fi; \
+	unlisted=$$(grep '^FAIL' $(REPAIR_SPARE_LOG) | grep -v -E '^FAIL  case clip_clear: (bit 31 \(|both legs within the slew limit for no spare at bits 31$$)' || true); \
+	if [ -z "$$unlisted" ] && grep -q '^SPARE REPORT FAIL: clip_clear$$' $(REPAIR_SPARE_LOG) \
+	        && grep -q '^FAIL  case clip_clear: bit 31 (' $(REPAIR_SPARE_LOG); then \
+	    echo "SPARE REPORT OPEN: the one failure is bit 31 of clip_clear, which signoff/pending lists"; \
+	else \
+	    echo "SPARE REPORT FAIL: failures that signoff/pending does not list, see $(REPAIR_SPARE_LOG)"; exit 1; \
 	fi

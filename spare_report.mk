@@ -50,8 +50,12 @@ $(SPARE_BAD_DIR)/6_final.def $(SPARE_BAD_DIR)/6_final.v &: $(SPARE_FINAL).def $(
 	$(PYTHON) tests/cases/spare_bad_region.py $(SPARE_FINAL).def $(SPARE_FINAL).v \
 	    $(SPARE_BAD_DIR)/6_final.def $(SPARE_BAD_DIR)/6_final.v --unit 'u_dsp_regs.*' --margin 400
 
+# The edit mode's bad cases apply the edit lists of release 1.5, which name nets of the 1.4 netlist,
+# so a later layout leaves them out by an empty SPARE_REPORT_EDIT_BAD.
+SPARE_REPORT_EDIT_BAD = spare-report-edit-bad
+
 spare-report-bad: $(call spare_layout,finish) $(SPARE_BAD_DIR)/6_final.def $(SPARE_ID_SLACK) \
-        spare-report-legs-bad spare-report-edit-bad
+        spare-report-legs-bad $(SPARE_REPORT_EDIT_BAD)
 	@status=0; $(SPARE_REPORT) --def $(SPARE_BAD_DIR)/6_final.def --netlist $(SPARE_BAD_DIR)/6_final.v \
 	    --id-slack $$(cat $(SPARE_ID_SLACK)) --report $(SPARE_BAD_DIR)/spare_report.txt \
 	    > $(SPARE_BAD_DIR)/spare_report.log 2>&1 || status=$$?; \
