@@ -25,13 +25,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# Check slew again where a release asks for it, since the timing repairs can leave a buffer
-# driving a long wire
-if {[info exists ::env(SLEW_REPAIR_MARGIN)] && $::env(SLEW_REPAIR_MARGIN) ne ""} {
-    repair_design -slew_margin $::env(SLEW_REPAIR_MARGIN) -max_wire_length $::env(SLEW_REPAIR_MAX_WIRE)
-}
 detailed_placement
 global_route -end_incremental
+
+# Check slew again where a release asks for it, on the global routes of the nets that the timing
+# repairs made, since a route around a full channel can be three times the placed length
+if {[info exists ::env(SLEW_REPAIR_MARGIN)] && $::env(SLEW_REPAIR_MARGIN) ne ""} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_REPAIR_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    # Route every net again with the congestion passes of the first route, which the incremental
+    # route of this second round leaves out
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
+}
 
 # Repair antennas with diodes, keeping a margin below the allowed ratios
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)

@@ -62,3 +62,8 @@ repair_trial,2026-12-27,41df18c-,final,86284,0.689,0.000,0.081,3,0,,release 1.4 
 repair_layout1,2026-12-27,d4114a5-,final,,0.502,0.000,0.107,6,0,,first 1.6 RTL with the configuration acknowledge in the hclk handshake reset; dropped for the RTL change below
 repair_layout2,2026-12-27,d4114a5,final,85473,0.558,0.000,0.043,24,0,,1.6 RTL with the configuration acknowledge kept; sign-off's gate simulation saw ahb_readyout low at one edge in reset from a random start value
 repair_layout3,2026-12-27,3be5dbb,final,85726,0.445,0.000,0.091,14,0,,held-transfer flag cleared by a high ahb_ready in an ERROR response's first cycle; gate simulation passes; sign-off's slew 5 pins over 0.75 ns (worst 0.857 ns) on 1.7 mm nets that the setup repair's inverters drive after the slew repair
+repair_layout4,2026-12-27,39c3e5f,final,85726,0.450,0.000,0.090,14,0,,slew repair with a 20% margin after the timing repairs in the same incremental round: sign-off's slew 3 pins over 0.75 ns (worst 0.832 ns); the new nets had no global route yet
+repair_layout5,2026-12-27,f0ec1e6,final,85726,0.447,0.000,0.060,14,0,,wires also cut at 1000 um: 18 buffers; sign-off's slew 4 pins over (worst 0.834 ns); the nets span 480 um but route 1.7 mm through the CE array's first column channel
+repair_layout6,2026-12-27,f0ec1e6+,final,85726,-2.752,-168.077,0.091,14,0,,wires cut at 400 um: 1978 buffers and setup -2.752 ns; dropped
+repair_layout7,2026-12-27,f0ec1e6+,final,85726,0.452,0.000,0.090,1021,0,,slew repair with a 20% margin in a second round on the global routes of the repaired nets: 74 buffers in 46 nets; sign-off's slew and slack pass (+0.534 / +0.096 ns); its incremental route ends 1021 tracks over
+repair_final,2026-12-27,HEAD,final,85726,0.444,0.000,0.086,201,0,,release 1.6 as released: the second slew round and a full global route after it; 14 tracks before the round and 201 on 200 edges after it; sign-off's slew and slack pass (+0.526 / +0.098 ns); runs/release_1.6.rst

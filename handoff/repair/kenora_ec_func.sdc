@@ -43,7 +43,7 @@ set_max_transition 0.75 [current_design]
 
 
 # Transmit stream
-set dsp [list -clock dsp_clk -reference_pin [get_pins {u_ec_core.g_lane[0].u_lane.high_product[18]$_DFF_P_/CLK}]]
+set dsp [list -clock dsp_clk -reference_pin [get_pins {u_ec_core.g_lane[40].u_lane.g_tap[1].tap_value[9]$_DFF_PN0_/CLK}]]
 set_input_delay {*}$dsp -max 4.2 [get_ports {tx_valid tx_last tx_data[*]}]
 set_input_delay {*}$dsp -min 0.0 [get_ports {tx_valid tx_last tx_data[*]}]
 set_output_delay {*}$dsp -max 4.2 [get_ports tx_ready]
@@ -66,12 +66,12 @@ set_output_delay -clock cnv_clk -max 12.7 [get_ports {dac_data[*] dac_valid}]
 set_output_delay -clock cnv_clk -min 0.0 [get_ports {dac_data[*] dac_valid}]
 
 # cnv stop acknowledge
-set cnv [list -clock cnv_clk -reference_pin [get_pins {u_cnv_link.rx_memory[1][2]$_DFFE_PP_/CLK}]]
+set cnv [list -clock cnv_clk -reference_pin [get_pins {u_cnv_link.rx_memory[3][6]$_DFFE_PP_/CLK}]]
 set_output_delay {*}$cnv -max 14.1 [get_ports cnv_stop_ack]
 set_output_delay {*}$cnv -min 0.0 [get_ports cnv_stop_ack]
 
 # AHB-Lite
-set ahb [list -clock hclk -reference_pin [get_pins {u_ahb_regs.cfg_hold[53]$_DFFE_PP_/CLK}]]
+set ahb [list -clock hclk -reference_pin [get_pins {u_ahb_regs.rdata_q[2]$_DFFE_PP_/CLK}]]
 set ahb_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set ahb_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*]}]
 set_input_delay {*}$ahb -max 6.7 $ahb_inputs

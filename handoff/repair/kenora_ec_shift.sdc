@@ -44,7 +44,7 @@ set_max_transition 0.75 [current_design]
 
 
 # Chains 0 to 13 shift on dsp_clk
-set dsp [list -clock dsp_clk -reference_pin [get_pins {u_ec_core.g_lane[0].u_lane.high_product[18]$_DFF_P_/CLK}]]
+set dsp [list -clock dsp_clk -reference_pin [get_pins {u_ec_core.g_lane[40].u_lane.g_tap[1].tap_value[9]$_DFF_PN0_/CLK}]]
 set dsp_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                            scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set dsp_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -56,14 +56,14 @@ set_output_delay {*}$dsp -min 0.0 $dsp_outputs
 
 # Chain 14 shifts on cnv_clk. Its head flops capture on the falling edge, so the tester
 # drives scan_in[14] from that edge.
-set cnv [list -clock cnv_clk -reference_pin [get_pins {u_cnv_link.rx_memory[1][2]$_DFFE_PP_/CLK}]]
+set cnv [list -clock cnv_clk -reference_pin [get_pins {u_cnv_link.rx_memory[3][6]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$cnv -clock_fall -max 20.0 [get_ports {scan_in[14]}]
 set_input_delay {*}$cnv -clock_fall -min 0.0 [get_ports {scan_in[14]}]
 set_output_delay {*}$cnv -max 20.0 [get_ports {scan_out[14]}]
 set_output_delay {*}$cnv -min 0.0 [get_ports {scan_out[14]}]
 
 # Chain 15 shifts on hclk
-set ahb [list -clock hclk -reference_pin [get_pins {u_ahb_regs.cfg_hold[53]$_DFFE_PP_/CLK}]]
+set ahb [list -clock hclk -reference_pin [get_pins {u_ahb_regs.rdata_q[2]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$ahb -max 20.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$ahb -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb -max 20.0 [get_ports {scan_out[15]}]
