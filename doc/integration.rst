@@ -584,8 +584,11 @@ Release 1.6 is a new layout of the 1.5 function with three RTL repairs,
 made by the release 1.4 flow with its spare islands. Its views come from
 ``make handoff-repair`` and are kept in ``handoff/repair/`` by ``make
 handoff-views-repair``, with the spare list of its own islands beside them.
-Its abstract has the size, pins and supplies of release 1.4, and its timing
-models and constraints follow its own clock tree. ``ahb_readyout`` is high in
+Its abstract has the size and supplies of release 1.4 and every pin on the
+same edge, but the flow places the pins again, so 64 pins of the register
+port, ``rx_data``, ``rx_valid`` and ``scan_out`` lie up to 70.7 um from their
+1.4 places. Take the pin places from ``handoff/repair/kenora_ec.lef``. Its
+timing models and constraints follow its own clock tree. ``ahb_readyout`` is high in
 reset but for a transfer held in its data phase, and ``hrst_n`` also drives a
 reset synchronizer in dsp_clk, so keep hclk's reset tree free of glitches even
 while dsp_clk is stopped. ``ID`` still reads version 3, so software cannot
