@@ -72,8 +72,9 @@ check_placement -verbose
 if {[[$enable_pin getNet] getName] ne [$one getName] || [[$tie findITerm HI] getNet] ne $one} {
     error "the enable of $gate_name is not on the tie cell's HI net"
 }
+# The old enable net may be left with its driver alone, and then has no wire to route
 foreach net [list $one $enable_net] {
-    if {[$net getWire] eq "NULL"} {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
         error "net [$net getName] has no routed wire"
     }
 }
