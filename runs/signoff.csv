@@ -83,3 +83,17 @@ kenora_ec-spare,setup_slack_ns,0.669821
 kenora_ec-spare,synth_cells,85464
 kenora_ec-spare,timed_endpoints,65667
 kenora_ec-spare,wire_length_um,4.39446e+06
+kenora_ec-repair,bench_samples_per_cnv_cycle,1
+kenora_ec-repair,cell_area_um2,1.05447e+06
+kenora_ec-repair,core_area_um2,5.66452e+06
+kenora_ec-repair,die_area_um2,5.86899e+06
+kenora_ec-repair,excepted_endpoints,852
+kenora_ec-repair,exceptions,28
+kenora_ec-repair,hold_slack_ns,0.09769
+kenora_ec-repair,max_delays_ns,49.435
+kenora_ec-repair,period_ns,9.435
+kenora_ec-repair,power_mw,189.028
+kenora_ec-repair,setup_slack_ns,0.525763
+kenora_ec-repair,synth_cells,85716
+kenora_ec-repair,timed_endpoints,65660
+kenora_ec-repair,wire_length_um,4.51339e+06

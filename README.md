@@ -8,19 +8,72 @@ ADC sample. It is one flat level, `kenora_ec`, in sky130hd with ten
 512 x 32 SRAMs, 46 echo lanes (138 taps) and three asynchronous clocks
 (dsp_clk 105.984 MHz, cnv_clk 35.328 MHz, hclk 75 MHz).
 
-![Placed kenora_ec, release 1.4](doc/layout_1v4.png)
+![Placed kenora_ec, release 1.6](doc/layout_1v6.png)
 
-The placed release 1.4 design: the 3 x 3 CE SRAM array in the north-west,
+The placed release 1.6 design: the 3 x 3 CE SRAM array in the north-west,
 the history SRAM at the west end of the south strip, the echo lanes in the
 band below the array, the south strip and the east strip, and the keep-out at
 the south-east corner, with the spare islands drawn in yellow. The pictures
-of the release 1.3 placement and of the release 1.0 placement, with the
-history SRAM in the east strip, are [doc/layout_1v3.png](doc/layout_1v3.png)
-and [doc/layout.png](doc/layout.png).
+of the release 1.4 and 1.3 placements and of the release 1.0 placement, with
+the history SRAM in the east strip, are [doc/layout_1v4.png](doc/layout_1v4.png),
+[doc/layout_1v3.png](doc/layout_1v3.png) and [doc/layout.png](doc/layout.png).
 
 ## Status
 
-This is release 1.5, commit a8eb178. It is the first metal-only change of
+This is release 1.6, commit 82331b3. It is a new layout of the release 1.5
+function with three RTL repairs:
+
+- An hclk reset now clears the dsp side's request synchronizers and read
+  state at once, through a reset synchronizer of its own in dsp_clk, so a
+  read that the reset aborts while dsp_clk is stopped is no longer answered
+  into the next read, and a stale configuration request cannot complete
+  against the next update. The configuration loads follow a registered apply
+  pulse, and `RESIDUAL_PEAK` and `CLIP_COUNT` restart on the echo core's
+  answer, so the reset's assertion cannot cut either in half.
+- A cnv or dsp reset asserted inside the capture window of a converter FIFO
+  update can no longer split a pointer or publish a half-written word: each
+  pointer is one Gray register, the FIFO words are written into the free slot
+  and published only by the pointer step, and a transmit push is staged one
+  edge behind a flag that the dsp reset clears.
+- `ahb_readyout` is high in reset, as the AMBA AHB-Lite protocol
+  specification asks, except for a transfer held in its data phase until the
+  internal release.
+
+The changes are patches in [repair/](repair/), which `make repair-src`
+applies after those of releases 1.1, 1.2 and 1.5. The new tests are the
+aborts run and the readyout cases of the regs run of the bench, and the
+converter link bench of `make repair-split`, which places every value that
+the flops a reset assertion reaches can settle to. `make repair-before` and
+`make repair-split-bad` show them failing on the release 1.5 RTL. `ID` still
+reads version 3, since the change adds no feature. The layout is the release
+1.4 flow with its spare islands on the 1.6 sources (`make layout-repair`, 5
+minutes on 8 threads), with one step of its own
+([flow/repair/settings.mk](flow/repair/settings.mk)): a second slew repair on
+the global routes of the nets that the timing repairs made, because sign-off
+read five pins of the first layouts up to 0.857 ns against the 0.75 ns limit,
+on nets that span 480 um but route 1.7 mm through the CE array's first column
+channel. Its sign-off configuration is `signoff/kenora_ec_repair.toml` and its
+views are in `handoff/repair/`. The outline and supplies are those of release
+1.4, and every pin is on its 1.4 edge, but the flow places the pins again, so
+64 of them lie up to 70.7 um from their 1.4 places
+([doc/integration.rst](doc/integration.rst)).
+**Release 1.6 is signed off**: its configuration's whole run ended
+`SIGNOFF PASS kenora_ec-repair: 30 passed; not applicable: frozen, levels,
+faults, record`, with setup met by +0.526 ns and hold by +0.098 ns, and every
+project check passed but the spare report, which ends OPEN on one listed
+case. It takes 189.0 mW (estimate), 3.9 mW more than release 1.5, of which
+1.7 mW in the clock and 2.0 mW in combinational logic. The repairs, the
+layouts and the figures against 1.5 are in
+[runs/release_1.6.rst](runs/release_1.6.rst).
+
+The ECO of release 1.1 (`make eco-layout` and its checks, now
+`eco_checks.mk`) and the metal-only change of release 1.5 (`eco2.mk` and the
+files it includes, `flow/eco2/`, `eco2/edit.tsv`) are not part of the build
+and CI since release 1.6, which needs neither. They stay in the tree and run
+at commit bd8f189. Their RTL, model and bench patches stay in the build,
+since release 1.6 applies them.
+
+Release 1.5, commit a8eb178, was the first metal-only change of
 release 1.4: `CLIP_COUNT` (0x805) now restarts on each answered read, as
 `RESIDUAL_PEAK` does, and `ID` reads version 3, so that software can tell 1.5
 from 1.4. Every 1.4 cell keeps its place and every layer up to li1 its shapes.
@@ -28,10 +81,11 @@ from 1.4. Every 1.4 cell keeps its place and every layer up to li1 its shapes.
 [eco2/edit.tsv](eco2/edit.tsv), which the specification's section "Release
 1.5 metal-only change" derives, and only the 90 nets whose pins changed are
 routed again, on met1 to met3 (sign-off counts 91 rerouted, with the old net
-that the edit removes). `make eco2-layout` runs the change on the 1.4
-layout that `make layout-spare` rebuilds, after checking that layout against
-the checksums of the 1.4 release record, and `make mask-check` shows that only
-mcon, met1 to met4 and their vias differ from 1.4. The RTL, model and bench
+that the edit removes). At commit bd8f189, `make eco2-layout` runs the
+change on the 1.4 layout that `make layout-spare` rebuilds, after checking
+that layout against the checksums of the 1.4 release record, and `make
+mask-check` shows that only mcon, met1 to met4 and their vias differ from
+1.4. The RTL, model and bench
 changes are patches in [eco2/](eco2/), which `make eco2-src` applies after
 those of releases 1.1 and 1.2. Its sign-off configuration is
 `signoff/kenora_ec_eco2.toml`, and its views are in `handoff/eco2/`, with
@@ -41,7 +95,7 @@ whose drive-1 drivers now also drive a wire to an island, break the 0.75 ns
 slew limit at the slow corner (0.78 to 0.92 ns, 20 pins), and three other
 edits missed by more. They stand in `signoff/pending`, so its configuration
 ends SIGNOFF OPEN, and its `--release` run, which allows nothing open, SIGNOFF
-FAIL. Every other check passes, setup by +0.331 ns. The edit, the
+FAIL. Every other check passed, setup by +0.331 ns. The edit, the
 layouts tried and the figures against 1.4 are in
 [runs/eco2_1v5.rst](runs/eco2_1v5.rst), and the verdicts in
 [runs/release_1.5.rst](runs/release_1.5.rst).
@@ -158,44 +212,52 @@ figures come from `make signoff-1v5` run from a clean clone of commit
 a8eb178, which rebuilt the 1.4 layout to the checksums of its record, made
 the change on it to a DEF equal to the working tree's, and ran the 1.5
 configuration in full and every project check on it
-([runs/release_1.5.rst](runs/release_1.5.rst)). The SRAM
+([runs/release_1.5.rst](runs/release_1.5.rst)). The release 1.6 figures
+come from `make signoff-1v6 SIGNOFF_RECORD=1` run from a clean clone of commit
+1e6f438, which built the 1.6 layout and its hand-off views and ran the
+project's checks, the spare report, the stop record, the converter link bench
+and the new tests on the 1.5 RTL, and from the two parts that failed there,
+run again in the same clone brought to 82331b3: the configuration's whole run,
+which the kernel had killed for want of memory, and the gating check's bad
+case, whose layout script 82331b3 mends. The layout inputs of the two commits
+are the same ([runs/release_1.6.rst](runs/release_1.6.rst)). The SRAM
 macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Release 1.5, `make signoff-1v5` of a8eb178 | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | the cells of 1.4; 46 spare cells used | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | +0.331 ns (func, `clip_count_q[30]`) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | +0.088 ns (ff, scan input into a lane) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | recovery +1.827 ns (ss), removal +0.090 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | 0.433 / 3.345 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | 0.034 / 1.129 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | 0.033 / 0.890 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | the 1.2 record stands; the change is in two read words | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp` |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | the 1.3 outline, 70.6% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4, the change on met1 to met3 | sign-off `routing` |
-| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the change routes its 90 nets alone | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | 0.92% (16.6 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | 185.1 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | clean | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Slew at the slow corner | 0.75 ns | met | met | met | met | met | 20 pins over, worst 0.904 ns (open) | sign-off `electrical` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.5 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass with the clips run, 99.2% lines and 98.4% branches, 30/30 and 20/20; 10 hand-placed mutants all caught or proved harmless | sign-off `bench`, `coverage`, `mutants` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | pass on the 1.5 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | 0 / 0, 91 nets rerouted, only mcon to met4 changed | sign-off `frozen`, `goals` |
-| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | the function changes | `make trace-compare` |
-| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare` |
-| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | 46 used; 10 first legs over the slew limit with sign-off's parasitics (open) | `make spare-report`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Release 1.5, `make signoff-1v5` of a8eb178 | Release 1.6, `make signoff-1v6` of 82331b3 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | the cells of 1.4; 46 spare cells used | 85,129 logic cells, and 2,045 spare cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | +0.331 ns (func, `clip_count_q[30]`) | +0.526 ns (func, lane product) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | +0.088 ns (ff, scan input into a lane) | +0.098 ns (ff, scan input into the CE unit) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | recovery +1.827 ns (ss), removal +0.090 ns (ff) | recovery +0.699 ns (ss), removal +0.105 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | 0.433 / 3.345 ns | 0.401 / 3.693 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare`, `make check-clocks-repair` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | 0.034 / 1.129 ns | 0.032 / 1.125 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | 0.033 / 0.890 ns | 0.033 / 0.906 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | the 1.2 record stands; the change is in two read words | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v6.rst](runs/stops_1v6.rst) | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp`, `make stops-repair` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | the 1.3 outline, 70.6% | the 1.3 outline, 69.6% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare`, `make check-floorplan-repair` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4, the change on met1 to met3 | met1 to met4 | sign-off `routing` |
+| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the change routes its 90 nets alone | 201 tracks after the second slew repair, 14 before it | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | 0.92% (16.6 mV) | 0.92% (16.5 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | 185.1 mW | 189.0 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Slew at the slow corner | 0.75 ns | met | met | met | met | met | 20 pins over, worst 0.904 ns (open) | met | sign-off `electrical` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.5 RTL | proved against the 1.6 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare`, `make equiv-repair` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass with the clips run, 99.2% lines and 98.4% branches, 30/30 and 20/20; 10 hand-placed mutants all caught or proved harmless | pass with the aborts run, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants) | sign-off `bench`, `coverage`, `mutants` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,686 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare`, `make scan-shift-repair` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | pass on the 1.5 RTL and netlist | pass on the 1.6 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare`, `make reset-x-repair` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | 0 / 0, 91 nets rerouted, only mcon to met4 changed | | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | the function changes | the repairs change the ports in reset | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare`, `make check-gating-repair` |
+| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | 46 used; 10 first legs over the slew limit with sign-off's parasitics (open) | 2,045 spare cells in 103 islands; bit 31 of the `CLIP_COUNT` clear out of reach (open) | `make spare-report`, `make spare-report-repair`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
 
 Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
 after the repairs that follow it, that of the 1.2 layout 9 tracks, that of
@@ -250,6 +312,15 @@ change meets setup and hold at each corner in both modes with sign-off's
 parasitics (`make eco2-paths`), and its configuration passes every check but
 the slew of ten first legs.
 
+Release 1.6 closes three faults of the release 1.5 RTL (reviews R39 to R41):
+an aborted read answered into the next read after an hclk reset during a
+dsp_clk stop, converter FIFO pointers that a reset assertion could split, and
+`ahb_readyout` low in reset. Each has a test that fails on the release 1.5
+RTL and passes on 1.6 (`make repair-before`, `make repair-split-bad`, `make
+repair-split` and the bench), `make repair-monitor-words` proves
+`CLIP_COUNT`'s rule from any state on the 1.6 `dsp_regs`, and its sign-off configuration passes in full with every target of release 1.4
+still met but global-route overflow, as before.
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -263,6 +334,50 @@ Three misses of the layout of commit 408c76c are now closed:
 
 Open:
 
+- Global routing of the 1.6 layout ends 201 tracks over its adjusted
+  capacity, on 200 edges, after the second slew repair, against 14 before
+  it and none in the plan. 173 of the 199 cells that its congestion report
+  lists lie in the CE array's first column channel, where the repair's
+  buffers sit on the nets that route through it, and the rest near the
+  interpolator's cluster and the die's corners. Every
+  such edge has free tracks, and detailed routing is clean. The other layouts
+  of this release, without the second repair, ended 3 to 24 tracks over, and
+  their slew missed the limit ([runs/release_1.6.rst](runs/release_1.6.rst)).
+- The spare report of the 1.6 layout finds no spare for bit 31 of the
+  `CLIP_COUNT` clear with both legs within the slew limit: its `a21oi_1`
+  driver would carry 73.1 fF on the first leg against 21.3 fF. The other 31
+  bits are within reach. The case stands for a further change of a counter
+  that release 1.5 already clears, and `make spare-report-repair` ends OPEN
+  on it (signoff/pending).
+- A cnv reset asserted inside the capture window of the rising edge that
+  ends a cycle in service can count that cycle although `dac_valid` fell
+  before the edge. A converter that ignores the DAC interface from the
+  assertion, as the interface document asks, then loses that sample. The
+  documented resend covers a reset earlier in the cycle. Release 1.5 had the
+  same window.
+- At an hclk reset's assertion, a glitch of the holding registers' load
+  enable, over the skew between the clears and sets of that reset, could
+  load the holding registers in the dsp_clk cycle in which the dsp side takes
+  an update. The register port sends the whole configuration again after the
+  reset. No test covers this window.
+- An AHB transfer sampled more than two hclk edges before the internal
+  release ends in the reset with an OKAY, read data 0 and no write, by the
+  rule that returns the port to idle after three edges with `ahb_ready` low
+  (documented). A master that keeps its transfers out of the reset never
+  meets it.
+- The converter link bench places its values at one edge of each scenario
+  and one clock phase, places FIFO words and the head as whole words, and
+  takes its lists of flops from the RTL by hand. On 1.6 the dsp side's
+  pointer copy after a dsp reset hides a wrong transmit write pointer, which
+  a deliberately wrong value showed. The bench's check that `READ_PENDING`
+  never reads 1 again without a `READ_SELECT` write depends on the clock
+  phase, since the late acknowledge of release 1.5 lasts one dsp_clk cycle.
+- `rd_word_q` takes every answer of the echo core, also to an aborted read.
+  It is safe because that answer comes at least one dsp_clk edge before a
+  new read can load its index. A deeper read pipeline in the core would
+  break this without a test failing.
+- The 1.6 bench takes 65 s in sign-off's simulator, over the 40 s at
+  which sign-off notes that gate simulation and mutants slow down.
 - Release 1.5 is not signed off. The first legs of `CLIP_COUNT` bits 0, 12,
   15, 17, 21, 22, 24, 25, 26 and 28, whose drive-1 `xor2`, `xnor2`, `a21oi`
   and `nor2` drivers at the east edge of the `dsp_regs` region now drive a
@@ -359,16 +474,14 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4`, `make signoff-1v5` | the whole sign-off from a clean clone, in five runs: the 1.0 layout and the ECO on it, the hand-off views of both, both sign-off configurations in full and the project's own checks on both layouts; then the same for release 1.2, with the trace comparison and the gating check; then the same for release 1.3; then the same for release 1.4, with the spare report; then the same for release 1.5 (see below) |
+| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4`, `make signoff-1v6` | the whole sign-off from a clean clone, in five runs: the 1.0 layout, its hand-off views, its configuration in full and the project's own checks on it; then the same for releases 1.2, 1.3 and 1.4; then the same for release 1.6, with the spare report, the stop record and the new tests on the 1.5 RTL (see below) |
 | `make signoff-all` | the five runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
 | `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 and 1.4 views come from `make handoff-compact` and `make handoff-spare` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
 | `make reset-x`, `make scan-shift`, `make equiv` | the four-state reset simulation, the scan shift simulation and the equivalence proof |
 | `make stops`, `make mutant-interp` | the stop-and-restart record, and the proof that the surviving interpolator mutant changes no output |
-| `make eco-src`, `make eco-layout` | the patched sources of release 1.1 in `build/eco/src`, and the ECO on the routed 1.0 database, about 2 minutes on 8 threads |
-| `make eco-function`, `make signoff-eco`, `make handoff-eco`, `make handoff-views-eco` | the ECO configuration's function checks, its whole sign-off run, and its hand-off views, whose small ones go to `handoff/eco1/` |
-| `make check-clocks-eco`, `make check-floorplan-eco`, `make check-abutments-eco`, `make scan-shift-eco`, `make reset-x-eco`, `make equiv-eco` | the project's checks on the ECO layout, and the proof of its netlist against the patched RTL |
+| `make eco-src`, `make eco-function` | the patched sources of release 1.1 in `build/eco/src`, and the 1.1 configuration's function checks on them |
 | `make monitor-words` | the proofs of the peak's answer edge and the count's limit on the patched `dsp_regs` |
 | `make lp-src`, `make layout-lp` | the sources of release 1.2 in `build/lp/src`, and its layout to the merged GDS in `build/lp/flow`, about 3 minutes on 8 threads |
 | `make signoff-1v2` | the 1.2 layout, its hand-off views, its sign-off configuration in full, the project's checks on it, the trace comparison and the gating check |
@@ -383,53 +496,41 @@ Open:
 | `make spare-function`, `make signoff-spare`, `make handoff-spare`, `make handoff-views-spare` | the 1.4 configuration's function checks with gate simulation, its whole sign-off run, and its hand-off views, whose small ones and the spare list go to `handoff/spare/` |
 | `make check-clocks-spare`, `make check-floorplan-spare`, `make check-abutments-spare`, `make scan-shift-spare`, `make reset-x-spare`, `make equiv-spare`, `make check-gating-spare` | the project's checks on the 1.4 layout and the proof of its netlist against the 1.2 RTL |
 | `make spare-report`, `make layout-image-spare` | the spares within reach of each likely change, the nearest spare of each kind over the standard-cell area and the spare list, and the picture of the 1.4 placement with the islands marked |
-| `make eco2-src`, `make eco2-synth`, `make eco2-layout` | the sources of release 1.5 in `build/eco2/src`, the synthesis of its RTL, and the metal-only change on the 1.4 layout to the merged GDS in `build/eco2/flow`, about 80 s on 8 threads after the 1.4 layout |
-| `make signoff-1v5` | the 1.4 layout, the change on it with its start check, the 1.5 hand-off views, its sign-off configuration in full, the slack of the new paths, the project's checks on the 1.5 layout, the mask check, the spare report of the edit and the function proofs and mutants of release 1.5 |
-| `make eco2-start-check`, `make mask-check`, `make eco2-paths`, `make spare-report-eco2` | the rebuilt 1.4 layout against the 1.4 release record, the 1.5 GDS against 1.4 layer by layer, the slack of every net of the edit at each corner in both modes with sign-off's parasitics, and the spare report with the edit's pins and both legs of each counter bit |
-| `make signoff-eco2`, `make handoff-eco2`, `make handoff-views-eco2`, `make layout-image-eco2` | the 1.5 configuration's whole sign-off run, its hand-off views, whose small ones and the spare list go to `handoff/eco2/`, and the picture of the edit |
-| `make check-clocks-eco2`, `make check-floorplan-eco2`, `make check-abutments-eco2`, `make scan-shift-eco2`, `make reset-x-eco2`, `make reset-x-eco2-rtl`, `make equiv-eco2`, `make check-gating-eco2` | the project's checks on the 1.5 layout and the proof of its netlist against the 1.5 RTL |
-| `make eco2-monitor-words`, `make eco2-mutant-proof`, `make eco2-mutants`, `make eco2-old-bench` | the proof of the 1.5 count's rule from any state, the proof that one hand-placed mutant changes no output, the ten hand-placed mutants of the new logic on the bench, and the 1.4 bench seen failing on the 1.5 netlist at `CLIP_COUNT` and `ID` alone |
+| `make repair-src`, `make layout-repair` | the sources of release 1.6 in `build/repair/src`, and its layout to the merged GDS in `build/repair/flow` by the 1.4 flow, about 5 minutes on 8 threads |
+| `make signoff-1v6` | the 1.6 layout, its hand-off views, its sign-off configuration in full, the project's checks on it, the spare report, the stop record, the converter link bench and the new tests on the 1.5 RTL |
+| `make repair-function`, `make signoff-repair`, `make handoff-repair`, `make handoff-views-repair`, `make layout-image-repair` | the 1.6 configuration's function checks with gate simulation, its whole sign-off run, its hand-off views, whose small ones and the spare list go to `handoff/repair/`, and the picture of the 1.6 placement |
+| `make check-clocks-repair`, `make check-floorplan-repair`, `make check-abutments-repair`, `make scan-shift-repair`, `make reset-x-repair`, `make reset-x-repair-rtl`, `make equiv-repair`, `make check-gating-repair`, `make spare-report-repair`, `make stops-repair` | the project's checks on the 1.6 layout and RTL, the proof of its netlist against the 1.6 RTL, the spare report and the stop record of the 1.6 RTL |
+| `make repair-split`, `make repair-before`, `make repair-base-src`, `make repair-monitor-words` | the converter link bench on the 1.6 RTL, the aborts and readyout runs seen failing on the 1.5 RTL, the 1.5 RTL with the 1.6 bench in `build/repair/base`, and the proof of `CLIP_COUNT`'s rule on the 1.6 `dsp_regs` from any state |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
 
-`make ci` checks the generated tables, runs the sign-off command's lock,
-design, bench, coverage and mutants checks, builds the layout to GDS, runs the
-early sign-off on the placed design, the floorplan check, the reset and scan
-shift simulations on the RTL and the final netlist, the clock and abutment
-checks, the stop record's reader and the mutant proof, the equivalence proof,
-and the sign-off checks for constraints, macros, supplies, routing, slack and
-the hand-off views on the routed layout. For release 1.1 it also applies the
-patches and runs the ECO configuration's lock, design, bench, coverage and
-mutants checks on the patched RTL, builds the ECO on the routed 1.0 layout,
-runs the project's checks on the ECO layout, proves its netlist equal to the
-patched RTL and the monitor words' rules, and runs the ECO configuration's
-frozen, routing, parasitics and slack checks on it. In a second sequence
-beside the first, it runs the trace comparison of the 1.1 and 1.2 RTL, builds
-the 1.4 layout to GDS with the early sign-off on its placement, runs the 1.4
-configuration's lock, design, bench, gate simulation, coverage and mutants
-checks, the project's floorplan, clock, abutment, reset and scan-shift checks
-on the 1.4 layout, the proof of its netlist, the spare report and the gating
-check. For release 1.5 the first sequence runs its configuration's lock,
-design, bench, coverage and mutants checks on the 1.5 RTL and the proofs of
-the count's rule and of the harmless mutant, and the second sequence the
-start check's bad case, the change on the 1.4 layout with its start check,
-sign-off's parasitics of the 1.5 layout, the mask check, the spare report of
-the edit, the slack of the new paths, the proof of the edited netlist, the
-1.4 bench on the 1.5 netlist and the clock, abutment, reset and scan-shift
-checks on the 1.5 layout. Each of the project's own checks is also run once
-on a bad input. Every layout does not fit in CI with the 1.4 steps, so CI
-keeps the 1.0 layout, the ECO, the 1.4 layout and the 1.5 change, as the
-issue of release 1.4 allows. It leaves the 1.2 and 1.3 layouts and every
-check on them to `make signoff-1v2` and `make signoff-1v3`, the whole 1.4
-configuration (DRC, LVS, power, IR drop, slack and the hand-off views) and
-the 1.4 hand-off views to `make signoff-1v4`, the whole 1.0 and 1.1
-configurations to `make signoff`, and the whole 1.5 configuration, its
-hand-off views, the hand-placed mutants (20 minutes), the floorplan and
-gating checks and the proof's bad case to `make signoff-1v5`.
-A dry run of `.ci/run` from a clean clone of commit 37ca653, with an empty
-HOME, passed 20 of 20 steps in 59 minutes, the two sequences side by side and
-two whole sign-off runs beside them.
+`make ci` checks the generated tables and runs two sequences side by side.
+The first is release 1.6: the sign-off command's lock, design, bench,
+coverage and mutants checks on the 1.6 RTL, the converter link bench and the
+new tests seen failing on the 1.5 RTL, the 1.6 layout to GDS with the early
+sign-off on its placement, the project's floorplan (with its bad case),
+clock, abutment, reset and scan-shift checks on the 1.6 layout and RTL, the
+proof of its netlist with its bad case, its hand-off views and the sign-off
+checks for constraints, macros, supplies, routing, slack, gate simulation and
+the views, the spare report with its bad case and the gating check with its
+bad case. The second is the release 1.0 flow, which holds the bad cases of
+the project's own checks: the layout to GDS, the early sign-off, the
+floorplan check, the reset and scan shift simulations on the RTL and the
+final netlist, the clock, abutment and abstract checks, the stop record's
+reader, the interpolator mutant's proof, the timing correlation table and the
+equivalence proof, each with its bad case, and the sign-off checks on the
+routed layout. Each of the project's own checks is also run once on a bad
+input. CI leaves the whole 1.6 configuration (DRC, LVS, power, IR drop and
+the rest) and the stop record to `make signoff-1v6`, and the 1.2 to 1.4
+layouts to their own sign-off targets. A dry run of `.ci/run` from a clean clone of commit 1e6f438, with an
+empty HOME, passed the 11 steps that it reached in 41 minutes, the two
+sequences side by side with a whole sign-off run beside them, and was stopped
+in its 1.6 sign-off step to give that run memory. Of the three steps that it
+did not reach, the spare report and the gating check ran in `make
+signoff-1v6` of the same commit, where the gating check's bad case stopped in
+its layout script, mended in 82331b3 and run again, and the 1.6 sign-off step
+passed in a dry run of commit e266077, whose checks are the same.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -442,12 +543,14 @@ listed in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and requests that meet
 - [doc/integration.rst](doc/integration.rst): pins, clocks, resets, supplies, port budgets, programming and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`, and release 1.5's, with the clips run, from `eco2/tb.patch`
+- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`, release 1.5's, with the clips run, from `eco2/tb.patch`, and release 1.6's, with the aborts run, the readyout cases and the converter link bench, from `repair/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
 - [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
 - [eco2/](eco2/): the RTL, model, testbench and bench-run patches of release 1.5, applied after those of release 1.2, and its edit list
+- [repair/](repair/): the RTL, testbench and bench-run patches of release 1.6, applied after those of release 1.5
 - [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, in `handoff/spare/` those of the 1.4 layout with its spare list, and in `handoff/eco2/` those of the 1.5 layout with the spares used marked
 - [flow/compact/](flow/compact/): the floorplan, global placement, clock tree and settings of release 1.3
 - [flow/spare/](flow/spare/): the spare islands, the antenna stage and the settings of release 1.4
-- [flow/eco2/](flow/eco2/): the edit, the held nets' session, the routing and the final check of release 1.5
+- [flow/eco2/](flow/eco2/): the edit, the held nets' session, the routing and the final check of release 1.5, which run at commit bd8f189
+- [flow/repair/](flow/repair/): the settings of release 1.6
 - [runs/](runs/): the table of runs and the records of the runs that decided something
