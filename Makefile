@@ -270,5 +270,8 @@ include spare.mk
 # flow/eco2 and eco2/edit.tsv) is not part of the build since release 1.6; it runs at commit bd8f189.
 include repair.mk
 
+# Release 1.7 holding registers
+include hold.mk
+
 # Flow against sign-off timing
 include correlation.mk
