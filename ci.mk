@@ -1,28 +1,28 @@
 # Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-repair-function ci-repair-layout ci-repair-checks ci-repair-equiv ci-repair-signoff \
-    ci-repair-report ci-repair-gating
+CI_STEPS = ci-tables ci-hold-function ci-hold-layout ci-hold-checks ci-hold-equiv ci-hold-signoff \
+    ci-hold-report ci-hold-gating
 CI_RELEASE_STEPS = ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
 CI_LOG_DIR = build/ci
 
-.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-all $(CI_STEPS) \
+.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7 signoff-all $(CI_STEPS) \
         $(CI_RELEASE_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
-# The steps of release 1.6 run beside those of the release 1.0 flow, which hold the bad cases of the
+# The steps of release 1.7 run beside those of the release 1.0 flow, which hold the bad cases of the
 # project's own checks. They share only the patched sources, made first. The output of the second
 # sequence is held in a log and printed once both are done.
 ci:
 	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.count
-	@$(MAKE) --no-print-directory repair-src || echo "ci: the patched sources could not be made"
+	@$(MAKE) --no-print-directory repair-src hold-src || echo "ci: the patched sources could not be made"
 	@echo "ci: the release 1.0 flow and its checks run beside these, with their output in $(CI_LOG_DIR)/release.log"
 	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_RELEASE_STEPS)" \
 	    CI_COUNT=$(CI_LOG_DIR)/release.count > $(CI_LOG_DIR)/release.log 2>&1 & release_sequence=$$!; \
-	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/repair.count; \
+	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/hold.count; \
 	wait $$release_sequence; \
 	echo "ci: output of the release 1.0 flow and its checks"; cat $(CI_LOG_DIR)/release.log; \
 	passed=0; failed=0; \
-	for sequence in repair release; do \
+	for sequence in hold release; do \
 	    if read sequence_passed sequence_failed < $(CI_LOG_DIR)/$$sequence.count; then \
 	        passed=$$((passed + sequence_passed)); failed=$$((failed + sequence_failed)); \
 	    else \
@@ -53,44 +53,46 @@ FINAL_LAYOUT = $(RESULTS_DIR)/6_final.odb
 ci-tables:
 	python3 scripts/gen_tables.py --check
 
-# Release 1.6: lock, design list, bench with the new runs, coverage and mutants on its RTL, the
-# converter link bench, the new runs and the converter link bench seen failing on the release 1.5
-# RTL, and the proof of CLIP_COUNT's rule with its bad cases
-ci-repair-function: repair-src
-	$(SIGNOFF) run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_repair_ci_function
-	$(MAKE) --no-print-directory -k repair-split repair-split-bad repair-before repair-monitor-words repair-monitor-words-bad
+# Release 1.7: lock, design list, bench, coverage and mutants on its RTL, the register crossing
+# bench with its failure on the release 1.6 RTL, and the checks of release 1.6 that still hold for
+# 1.7: the converter link bench, the 1.6 runs seen failing on the release 1.5 RTL, and the proof of
+# CLIP_COUNT's rule with its bad cases, on the copy whose cnv_link and dsp_regs 1.7 keeps
+ci-hold-function: hold-src
+	$(SIGNOFF) run $(HOLD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_hold_ci_function
+	$(MAKE) --no-print-directory -k hold-split hold-split-bad hold-unchanged repair-split repair-split-bad \
+	    repair-before repair-monitor-words repair-monitor-words-bad
 
-# The 1.6 layout through detailed routing, fill and the GDS, with its constraints and taps on the
+# The 1.7 layout through detailed routing, fill and the GDS, with its constraints and taps on the
 # placed layout
-ci-repair-layout: layout-repair
-	$(MAKE) --no-print-directory SPARE_HOLD=1 signoff-early-repair
+ci-hold-layout: layout-hold
+	$(MAKE) --no-print-directory SPARE_HOLD=1 signoff-early-hold
 
-# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.6 layout and its
+# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.7 layout and its
 # RTL
-ci-repair-checks: layout-repair
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-floorplan-repair check-floorplan-repair-bad \
-	    check-clocks-repair check-abutments-repair reset-x-repair-rtl reset-x-repair scan-shift-repair
+ci-hold-checks: layout-hold
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-floorplan-hold check-floorplan-hold-bad \
+	    check-clocks-hold check-abutments-hold reset-x-hold-rtl reset-x-hold scan-shift-hold
 
-# The 1.6 netlist proved equal to its RTL, and the proof seen failing on a changed netlist
-ci-repair-equiv: layout-repair
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 equiv-repair equiv-repair-bad
+# The 1.7 netlist proved equal to its RTL, and the proof seen failing on a changed netlist
+ci-hold-equiv: layout-hold
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 equiv-hold equiv-hold-bad
 
 # Unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router
 # violations, slack, gate simulation and the committed hand-off views against the built ones on the
-# 1.6 layout; misses that signoff/pending lists leave it open
-ci-repair-signoff: layout-repair
-	$(MAKE) --no-print-directory SPARE_HOLD=1 handoff-repair
-	$(SIGNOFF) run $(REPAIR_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,gatesim,rebuilt \
-	    --out build/signoff_repair_ci_layout
+# 1.7 layout; misses that signoff/pending lists leave it open
+ci-hold-signoff: layout-hold
+	$(MAKE) --no-print-directory SPARE_HOLD=1 handoff-hold
+	$(SIGNOFF) run $(HOLD_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,gatesim,rebuilt \
+	    --out build/signoff_hold_ci_layout
 
-# Spares within reach of each case of change on the 1.6 layout, and the report seen failing on a
+# Spares within reach of each case of change on the 1.7 layout, and the report seen failing on a
 # layout with the spares of one region removed
-ci-repair-report: layout-repair
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 spare-report-repair spare-report-repair-bad
+ci-hold-report: layout-hold
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 spare-report-hold spare-report-hold-bad
 
-# SRAM clock pulses against accesses on the 1.6 layout, also seen failing on a bad copy
-ci-repair-gating: layout-repair
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-repair check-gating-repair-bad
+# SRAM clock pulses against accesses on the 1.7 layout, also seen failing on a bad copy
+ci-hold-gating: layout-hold
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-hold check-gating-hold-bad
 
 # Release 1.0 flow
 # Full-size flow through detailed routing, fill and the GDS
@@ -196,9 +198,23 @@ signoff-1v6: layout-repair
 	echo "signoff-1v6: $$failed parts failed"; \
 	test $$failed -eq 0
 
+# Release 1.7 from a clean checkout, in the same way, as a run of its own: its layout, hand-off views,
+# whole configuration, the project's checks, the spare report, the stop record and the register
+# crossing bench. The gating check reads the workload activity of the whole run.
+signoff-1v7: layout-hold
+	@failed=0; \
+	for part in $(HOLD_SIGNOFF_PARTS); do \
+	    echo "signoff-1v7: $$part"; \
+	    $(MAKE) --no-print-directory $$part SPARE_HOLD=1 \
+	        SPARE_GATING_ACTIVITY=build/signoff_hold/activity/activity.tcl \
+	        || { failed=$$((failed + 1)); echo "signoff-1v7: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v7: $$failed parts failed"; \
+	test $$failed -eq 0
+
 # Every release, one run after the other, since DRC has memory for only one whole sign-off at a
 # time. Each run goes ahead after a failure of the one before.
-SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6
+SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7
 
 signoff-all:
 	@failed=0; \
