@@ -6,8 +6,9 @@ and had only the requirements and the plan. Findings R1 to R16 came from that
 review. Findings R17 to R21 came from a second reading of the plan against the
 requirements, R22 and R23 from the plan of release 1.2, R24 to R28 from
 the plan of release 1.3, R29 to R34 from the plan of release 1.4, R35
-to R38 from the plan of release 1.5, and R39 to R41 from three faults of the
-release 1.5 RTL that release 1.6 repairs. Each row gives the failing case, its
+to R38 from the plan of release 1.5, R39 to R41 from three faults of the
+release 1.5 RTL that release 1.6 repairs, and R42 from a fault of the release
+1.6 RTL that release 1.7 repairs. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise. The checks of rows R35 to R38 ran on release 1.5, whose metal-only
@@ -446,3 +447,19 @@ bd8f189.
        and ``ahb_readyout`` is low in reset for that transfer alone.
      - the readyout cases of the regs run and the every-run check of
        ``ahb_readyout`` in reset, and ``make repair-before``
+   * - R42
+     - An hclk reset asserted while the dsp side took a configuration update
+       could reload the holding registers under it. The reset clears
+       ``cfg_req_q`` and sets ``cfg_ack_sync`` and ``dirty_q`` each at its
+       own moment, so the load enable could be high over that skew, and the
+       dsp side then applied a mix of the update and the defaults, such as
+       ``DELAY`` 4, for up to 7 pairs. A second ``READ_SELECT`` write at the
+       reset could reload the read index of a pending read the same way.
+     - high
+     - Both enables also need a copy of the request's inverse that the reset
+       clears, ``cfg_idle_q`` and ``rd_idle_q``. It is 0 through a whole
+       request and through the reset, so no order of the clears and sets
+       can raise an enable while a request is outstanding.
+     - ``make hold-split`` (the register crossing bench, every settled value
+       of each flop the assertion reaches that feeds an enable) and its bad
+       case ``make hold-split-bad`` on the release 1.6 RTL

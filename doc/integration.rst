@@ -595,6 +595,20 @@ while dsp_clk is stopped. ``ID`` still reads version 3, so software cannot
 tell 1.6 from 1.5 by it. Integrate release 1.6 with the views in
 ``handoff/repair/``.
 
+Release 1.7 is a new layout of the 1.6 function in which the register port's
+holding registers and read index load only while no request is outstanding,
+made by the release 1.6 flow. Its views come from ``make handoff-hold`` and
+are kept in ``handoff/hold/`` by ``make handoff-views-hold``, with the spare
+list of its own islands beside them. Its abstract has the size and supplies
+of release 1.4 and every pin on the same edge. The flow places the pins
+again, so 60 pins of the register port, ``rx_data``, ``rx_valid`` and
+``scan_out`` lie up to 21.8 um from their 1.4 places, and 47 lie up to
+92.5 um from their 1.6 places. Take the pin places from
+``handoff/hold/kenora_ec.lef``. Its timing models and constraints follow its
+own clock tree. The ports behave as in release 1.6, and ``ID`` still reads
+version 3, so software cannot tell 1.7 from 1.6 by it. Integrate release 1.7
+with the views in ``handoff/hold/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -656,6 +670,10 @@ tell 1.6 from 1.5 by it. Integrate release 1.6 with the views in
      - yes
    * - spare list (release 1.6)
      - ``handoff/repair/kenora_ec_spares.txt``
+     - all
+     - yes
+   * - spare list (release 1.7)
+     - ``handoff/hold/kenora_ec_spares.txt``
      - all
      - yes
 

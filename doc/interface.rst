@@ -353,7 +353,7 @@ table does not list read 0, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4B45, [15:8] version (3 in releases 1.5 and 1.6, 2 in
+     - [31:16] 0x4B45, [15:8] version (3 in releases 1.5 to 1.7, 2 in
        releases 1.1 to 1.4, 1 in release 1.0), [7:0] LANES
    * - 0x004
      - ``CONTROL``
