@@ -67,3 +67,4 @@ repair_layout5,2026-12-27,f0ec1e6,final,85726,0.447,0.000,0.060,14,0,,wires also
 repair_layout6,2026-12-27,f0ec1e6+,final,85726,-2.752,-168.077,0.091,14,0,,wires cut at 400 um: 1978 buffers and setup -2.752 ns; dropped
 repair_layout7,2026-12-27,f0ec1e6+,final,85726,0.452,0.000,0.090,1021,0,,slew repair with a 20% margin in a second round on the global routes of the repaired nets: 74 buffers in 46 nets; sign-off's slew and slack pass (+0.534 / +0.096 ns); its incremental route ends 1021 tracks over
 repair_final,2026-12-27,575599a,final,85726,0.444,0.000,0.086,201,0,,release 1.6 as released: the second slew round and a full global route after it; 14 tracks before the round and 201 on 200 edges after it; sign-off's slew and slack pass (+0.526 / +0.098 ns); runs/release_1.6.rst
+hold_final,2026-12-27,71ca481,final,86856,0.401,0.000,0.104,15,0,,release 1.7 as released: the 1.6 flow on the 1.7 sources; the second slew round inserts 2 buffers and the route ends 15 tracks over; sign-off's slew and slack pass (+0.498 / +0.090 ns); runs/release_1.7.rst

@@ -55,6 +55,20 @@ kenora_ec-eco2,setup_slack_ns,0.331164
 kenora_ec-eco2,synth_cells,86274
 kenora_ec-eco2,timed_endpoints,65667
 kenora_ec-eco2,wire_length_um,4.40311e+06
+kenora_ec-hold,bench_samples_per_cnv_cycle,1
+kenora_ec-hold,cell_area_um2,1.06187e+06
+kenora_ec-hold,core_area_um2,5.66452e+06
+kenora_ec-hold,die_area_um2,5.86899e+06
+kenora_ec-hold,excepted_endpoints,852
+kenora_ec-hold,exceptions,28
+kenora_ec-hold,hold_slack_ns,0.090165
+kenora_ec-hold,max_delays_ns,49.435
+kenora_ec-hold,period_ns,9.435
+kenora_ec-hold,power_mw,185.836
+kenora_ec-hold,setup_slack_ns,0.498482
+kenora_ec-hold,synth_cells,86846
+kenora_ec-hold,timed_endpoints,65670
+kenora_ec-hold,wire_length_um,4.53285e+06
 kenora_ec-lp,bench_samples_per_cnv_cycle,1
 kenora_ec-lp,cell_area_um2,1.04695e+06
 kenora_ec-lp,core_area_um2,7.10396e+06
@@ -69,20 +83,6 @@ kenora_ec-lp,setup_slack_ns,0.391123
 kenora_ec-lp,synth_cells,85464
 kenora_ec-lp,timed_endpoints,65667
 kenora_ec-lp,wire_length_um,4.71209e+06
-kenora_ec-spare,bench_samples_per_cnv_cycle,1
-kenora_ec-spare,cell_area_um2,1.03985e+06
-kenora_ec-spare,core_area_um2,5.66452e+06
-kenora_ec-spare,die_area_um2,5.86899e+06
-kenora_ec-spare,excepted_endpoints,844
-kenora_ec-spare,exceptions,28
-kenora_ec-spare,hold_slack_ns,0.088213
-kenora_ec-spare,max_delays_ns,49.435
-kenora_ec-spare,period_ns,9.435
-kenora_ec-spare,power_mw,185.08
-kenora_ec-spare,setup_slack_ns,0.669821
-kenora_ec-spare,synth_cells,85464
-kenora_ec-spare,timed_endpoints,65667
-kenora_ec-spare,wire_length_um,4.39446e+06
 kenora_ec-repair,bench_samples_per_cnv_cycle,1
 kenora_ec-repair,cell_area_um2,1.05447e+06
 kenora_ec-repair,core_area_um2,5.66452e+06
@@ -97,3 +97,17 @@ kenora_ec-repair,setup_slack_ns,0.525763
 kenora_ec-repair,synth_cells,85716
 kenora_ec-repair,timed_endpoints,65660
 kenora_ec-repair,wire_length_um,4.51339e+06
+kenora_ec-spare,bench_samples_per_cnv_cycle,1
+kenora_ec-spare,cell_area_um2,1.03985e+06
+kenora_ec-spare,core_area_um2,5.66452e+06
+kenora_ec-spare,die_area_um2,5.86899e+06
+kenora_ec-spare,excepted_endpoints,844
+kenora_ec-spare,exceptions,28
+kenora_ec-spare,hold_slack_ns,0.088213
+kenora_ec-spare,max_delays_ns,49.435
+kenora_ec-spare,period_ns,9.435
+kenora_ec-spare,power_mw,185.08
+kenora_ec-spare,setup_slack_ns,0.669821
+kenora_ec-spare,synth_cells,85464
+kenora_ec-spare,timed_endpoints,65667
+kenora_ec-spare,wire_length_um,4.39446e+06
