@@ -15,8 +15,9 @@ Release 1.7 is signed off. The whole run of its configuration ended
 ``SIGNOFF PASS kenora_ec-hold: 30 passed; not applicable: frozen, levels,
 faults, record``, and every project check of ``make signoff-1v7`` passed but
 the spare report, which ends OPEN on one case that ``signoff/pending`` lists.
-The commits after 71ca481 add the documents, this record and the README; the
-layout and every view are those of 71ca481.
+Its ``--release`` run, which allows nothing open, ended ``SIGNOFF PASS
+kenora_ec-hold: 31 passed``. The commits after 71ca481 add the documents,
+this record and the README; the layout and every view are those of 71ca481.
 
 Repair
 ------
@@ -128,9 +129,21 @@ Verdicts
        cases, stop record, the register crossing bench and its bad case,
        ``hold-unchanged``, the converter link bench and the ``CLIP_COUNT``
        proof with its bad cases
+   * - ``signoff run signoff/kenora_ec_hold.toml -D flow=build/hold/flow
+       --release``, the release bars with nothing open, on the same layout
+     - working tree at 420a231
+     - ``SIGNOFF PASS kenora_ec-hold: 31 passed; not applicable: frozen,
+       levels, faults`` in 65 minutes, with the same figures as the whole run
+       above and the record check passing against ``runs/signoff.csv``
    * - ``signoff lock``
      - working tree
      - ``LOCK PASS``
+   * - ``.ci/run`` with an empty HOME
+     - 420a231
+     - 14 steps passed and none failed in 58 minutes, the two sequences side
+       by side. The 1.7 layout that it built equals the one signed off: the
+       final DEF, the final netlist and the synthesized netlist have the same
+       MD5 sums (3623f521..., 936d645b..., 02a7b5a1...)
 
 Figures
 -------
@@ -202,7 +215,6 @@ What stays open
   spare-report-hold`` ends OPEN on it, and ``signoff/pending`` lists it. The
   filter of the 1.6 target, which allowed bit 31 alone, rejects this layout's
   report.
-* No ``--release`` run of the configuration was made for 1.7.
 * The register crossing bench takes its lists of flops from the RTL by hand,
   places one edge of each scenario at one place between two dsp_clk edges,
   runs six mixes of old and default data bits rather than every mix, and

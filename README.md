@@ -43,9 +43,9 @@ edge, but 47 pins lie up to 92.5 um from their 1.6 places
 ([doc/integration.rst](doc/integration.rst)).
 **Release 1.7 is signed off**: its configuration's whole run ended
 `SIGNOFF PASS kenora_ec-hold: 30 passed; not applicable: frozen, levels,
-faults, record`, with setup met by +0.498 ns and hold by +0.090 ns, and every
-project check passed but the spare report, which ends OPEN on one listed
-case. It takes 185.8 mW (estimate), and its global route ends 15 tracks over
+faults, record`, and its `--release` run `SIGNOFF PASS kenora_ec-hold: 31
+passed`, with setup met by +0.498 ns and hold by +0.090 ns. Every project
+check passed but the spare report, which ends OPEN on one listed case. It takes 185.8 mW (estimate), and its global route ends 15 tracks over
 against 201 for release 1.6. The repair, the layout and the figures against
 1.6 are in [runs/release_1.7.rst](runs/release_1.7.rst).
 
@@ -86,9 +86,9 @@ part of CI since release 1.7.
 The ECO of release 1.1 (`make eco-layout` and its checks, now
 `eco_checks.mk`) and the metal-only change of release 1.5 (`eco2.mk` and the
 files it includes, `flow/eco2/`, `eco2/edit.tsv`) are not part of the build
-and CI since release 1.6, which needs neither. They stay in the tree and run
-at commit bd8f189. Their RTL, model and bench patches stay in the build,
-since release 1.6 applies them.
+and CI since release 1.6, and releases 1.6 and 1.7 need neither. They stay
+in the tree and run at commit bd8f189. Their RTL, model and bench patches
+stay in the build, since releases 1.6 and 1.7 apply them.
 
 Release 1.5, commit a8eb178, was the first metal-only change of
 release 1.4: `CLIP_COUNT` (0x805) now restarts on each answered read, as
@@ -240,7 +240,8 @@ case, whose layout script 82331b3 mends. The layout inputs of the two commits
 are the same ([runs/release_1.6.rst](runs/release_1.6.rst)). The release
 1.7 figures come from the whole run of its configuration and every other part
 of `make signoff-1v7`, run one by one on the layout that `make layout-hold`
-built from files equal to those of commit 71ca481
+built from files equal to those of commit 71ca481. A clean clone of commit
+420a231 rebuilt that layout byte for byte
 ([runs/release_1.7.rst](runs/release_1.7.rst)). The SRAM
 macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
@@ -562,8 +563,10 @@ table and the equivalence proof, each with its bad case, and the sign-off
 checks on the routed layout. Each of the project's own checks is also run
 once on a bad input. CI leaves the whole 1.7 configuration (DRC, LVS, power,
 IR drop and the rest) and the stop record to `make signoff-1v7`, and the 1.2
-to 1.6 layouts to their own sign-off targets. The dry run of `.ci/run` for release 1.7 is
-recorded in [runs/release_1.7.rst](runs/release_1.7.rst).
+to 1.6 layouts to their own sign-off targets. A dry run of `.ci/run` from a clean clone of
+commit 420a231, with an empty HOME, passed all 14 steps in 58 minutes, and
+the 1.7 layout that it built equals the one signed off, byte for byte in the
+final DEF and in the synthesized and final netlists.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
