@@ -273,5 +273,8 @@ include repair.mk
 # Release 1.7 holding registers
 include hold.mk
 
+# Release 1.8 stop rounds
+include ack.mk
+
 # Flow against sign-off timing
 include correlation.mk
