@@ -25,6 +25,10 @@ endif
 ifeq ($(RELEASE_REPAIR),1)
 include flow/repair/settings.mk
 endif
+# Release 1.8 builds with the settings of releases 1.2 to 1.6 and its own on top
+ifeq ($(RELEASE_ACK),1)
+include flow/ack/settings.mk
+endif
 include tools/tools.mk
 
 export FLOW_DIR ?= build/flow

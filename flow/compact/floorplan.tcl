@@ -209,7 +209,39 @@ set_io_pin_constraint -pin_names $converter -group -order \
 # dsp_clk and its reset at the south centre
 set_io_pin_constraint -pin_names $dsp_clock -group -order \
     -region bottom:[expr {$die_width / 2 - 20}]-[expr {$die_width / 2 + 20}]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    # Keep every pin where an earlier release's abstract has it
+    # The abstract gives each pin one shape on its layer, in microns from the die's origin.
+    set abstract [open $::env(PIN_PLACES)]
+    set pin_name ""
+    set pin_layer ""
+    set kept 0
+    while {[gets $abstract line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            # Skip the supply pins, which the grid makes later
+            set pin_name [expr {[$block findBTerm $name] eq "NULL" ? "" : $name}]
+            set pin_layer ""
+        } elseif {$pin_name ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set pin_layer $layer
+        } elseif {$pin_layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            # Draw the shape itself, since a centre halfway between database units falls off the grid
+            set pin [odb::dbBPin_create [$block findBTerm $pin_name]]
+            odb::dbBox_create $pin [[ord::get_db_tech] findLayer $pin_layer] [um $x1] [um $y1] [um $x2] [um $y2]
+            $pin setPlacementStatus FIRM
+            incr kept
+            set pin_name ""
+            set pin_layer ""
+        }
+    }
+    close $abstract
+    set ports [llength [$block getBTerms]]
+    if {$kept != $ports} {
+        error "Floorplan: $::env(PIN_PLACES) places $kept pins of $ports"
+    }
+    puts "Floorplan: $kept pins kept at their places in $::env(PIN_PLACES)"
+} else {
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+}
 
 # Report the utilization as the plan defines it
 set placed_area 0.0
