@@ -7,8 +7,9 @@ review. Findings R17 to R21 came from a second reading of the plan against the
 requirements, R22 and R23 from the plan of release 1.2, R24 to R28 from
 the plan of release 1.3, R29 to R34 from the plan of release 1.4, R35
 to R38 from the plan of release 1.5, R39 to R41 from three faults of the
-release 1.5 RTL that release 1.6 repairs, and R42 from a fault of the release
-1.6 RTL that release 1.7 repairs. Each row gives the failing case, its
+release 1.5 RTL that release 1.6 repairs, R42 from a fault of the release
+1.6 RTL that release 1.7 repairs, and R43 from a fault of the release 1.7
+RTL that release 1.8 repairs. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Every test named has
 run and passed on the design as it stands, except where the row says
 otherwise. The checks of rows R35 to R38 ran on release 1.5, whose metal-only
@@ -463,3 +464,19 @@ bd8f189.
      - ``make hold-split`` (the register crossing bench, every settled value
        of each flop the assertion reaches that feeds an enable) and its bad
        case ``make hold-split-bad`` on the release 1.6 RTL
+   * - R43
+     - A ``DSP_STOP`` set again within about 80 ns of the write that cleared
+       ``DSP_STOP`` or ``CNV_STOP`` was acknowledged on the link's report of
+       the earlier stop, which reached the dsp side after the cnv side had
+       seen both the request and its acknowledge low. The link then ran a
+       converter cycle in service with ``dsp_stop_ack`` high, also after
+       dsp_clk had been stopped under it.
+     - high
+     - The cnv side reports each stop as a round of a Gray count and serves
+       only at a count that the dsp side has released, which the dsp side
+       does only while neither its request nor its acknowledge is up. An
+       open round holds the link out of service, so the acknowledge can rise
+       on any open round.
+     - the restop run of the bench and the converter link stop bench (``make
+       ack-stops``), and ``make ack-before`` and ``make ack-stops-bad`` on the
+       release 1.7 RTL

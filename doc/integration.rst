@@ -609,6 +609,21 @@ own clock tree. The ports behave as in release 1.6, and ``ID`` still reads
 version 3, so software cannot tell 1.7 from 1.6 by it. Integrate release 1.7
 with the views in ``handoff/hold/``.
 
+Release 1.8 is a new layout of the 1.7 function in which the converter link
+serves only at a stop round that the dsp side has released, made by the
+release 1.6 flow. Its views come from ``make handoff-ack`` and are kept in
+``handoff/ack/`` by ``make handoff-views-ack``, with the spare list of its
+own islands beside them. Its floorplan draws every pin where the 1.7 abstract
+has it, so the abstract has the size, supplies and pin shapes of release 1.7,
+and only its antenna figures differ. Its timing models and constraints follow
+its own clock tree. ``dsp_stop_ack`` now rises only while the link is held
+out of service, also for a request set again soon after a clear, and after a
+clear the link returns to service about one round trip between the domains
+later than in 1.7, within the same limits (see the interface document, Stop
+requests). ``ID`` still
+reads version 3, so software cannot tell 1.8 from 1.7 by it. Integrate
+release 1.8 with the views in ``handoff/ack/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -674,6 +689,10 @@ with the views in ``handoff/hold/``.
      - yes
    * - spare list (release 1.7)
      - ``handoff/hold/kenora_ec_spares.txt``
+     - all
+     - yes
+   * - spare list (release 1.8)
+     - ``handoff/ack/kenora_ec_spares.txt``
      - all
      - yes
 

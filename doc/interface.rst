@@ -233,8 +233,11 @@ Stop requests
    * - ``DSP_STOP`` set
      - The link leaves service. ``dsp_stop_ack`` rises within 16 dsp_clk
        cycles of the first dsp_clk edge after the register write, once the
-       link reports that it is out of service. Pairs already in the receive
-       FIFO are processed before or after the stop, never dropped.
+       link reports that it is out of service. The link then stays out of
+       service until the request is cleared and ``dsp_stop_ack`` has fallen,
+       also when the request is set again soon after a clear, so
+       ``dac_valid`` is never high while ``dsp_stop_ack`` is. Pairs already in
+       the receive FIFO are processed before or after the stop, never dropped.
    * - Request cleared, clock running
      - The acknowledge falls. The link returns to service within 64 cycles of
        that domain's clock after the later of the clear and the clock's
@@ -353,7 +356,7 @@ table does not list read 0, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4B45, [15:8] version (3 in releases 1.5 to 1.7, 2 in
+     - [31:16] 0x4B45, [15:8] version (3 in releases 1.5 to 1.8, 2 in
        releases 1.1 to 1.4, 1 in release 1.0), [7:0] LANES
    * - 0x004
      - ``CONTROL``
