@@ -1,28 +1,28 @@
 # Continuous integration and sign-off
 
-CI_STEPS = ci-tables ci-hold-function ci-hold-layout ci-hold-checks ci-hold-equiv ci-hold-signoff \
-    ci-hold-report ci-hold-gating
+CI_STEPS = ci-tables ci-ack-function ci-ack-layout ci-ack-checks ci-ack-equiv ci-ack-signoff \
+    ci-ack-report ci-ack-gating
 CI_RELEASE_STEPS = ci-layout ci-early ci-floorplan ci-checks ci-equiv ci-signoff
 CI_LOG_DIR = build/ci
 
-.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7 signoff-all $(CI_STEPS) \
+.PHONY: ci ci-sequence signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7 signoff-1v8 signoff-all $(CI_STEPS) \
         $(CI_RELEASE_STEPS)
 
 # Run every step, even after a failure, and end with the plain count
-# The steps of release 1.7 run beside those of the release 1.0 flow, which hold the bad cases of the
+# The steps of release 1.8 run beside those of the release 1.0 flow, which hold the bad cases of the
 # project's own checks. They share only the patched sources, made first. The output of the second
 # sequence is held in a log and printed once both are done.
 ci:
 	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.count
-	@$(MAKE) --no-print-directory repair-src hold-src || echo "ci: the patched sources could not be made"
+	@$(MAKE) --no-print-directory repair-src hold-src ack-src ack-base-src || echo "ci: the patched sources could not be made"
 	@echo "ci: the release 1.0 flow and its checks run beside these, with their output in $(CI_LOG_DIR)/release.log"
 	@$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_RELEASE_STEPS)" \
 	    CI_COUNT=$(CI_LOG_DIR)/release.count > $(CI_LOG_DIR)/release.log 2>&1 & release_sequence=$$!; \
-	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/hold.count; \
+	$(MAKE) --no-print-directory ci-sequence CI_SEQUENCE="$(CI_STEPS)" CI_COUNT=$(CI_LOG_DIR)/ack.count; \
 	wait $$release_sequence; \
 	echo "ci: output of the release 1.0 flow and its checks"; cat $(CI_LOG_DIR)/release.log; \
 	passed=0; failed=0; \
-	for sequence in hold release; do \
+	for sequence in ack release; do \
 	    if read sequence_passed sequence_failed < $(CI_LOG_DIR)/$$sequence.count; then \
 	        passed=$$((passed + sequence_passed)); failed=$$((failed + sequence_failed)); \
 	    else \
@@ -53,46 +53,45 @@ FINAL_LAYOUT = $(RESULTS_DIR)/6_final.odb
 ci-tables:
 	python3 scripts/gen_tables.py --check
 
-# Release 1.7: lock, design list, bench, coverage and mutants on its RTL, the register crossing
-# bench with its failure on the release 1.6 RTL, and the checks of release 1.6 that still hold for
-# 1.7: the converter link bench, the 1.6 runs seen failing on the release 1.5 RTL, and the proof of
-# CLIP_COUNT's rule with its bad cases, on the copy whose cnv_link and dsp_regs 1.7 keeps
-ci-hold-function: hold-src
-	$(SIGNOFF) run $(HOLD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_hold_ci_function
-	$(MAKE) --no-print-directory -k hold-split hold-split-bad hold-unchanged repair-split repair-split-bad \
-	    repair-before repair-monitor-words repair-monitor-words-bad
+# Release 1.8: lock, design list, bench, coverage and mutants on its RTL, the new runs with their
+# failure on the release 1.7 RTL, the converter link bench on the 1.8 link, and the checks of
+# releases 1.6 and 1.7 that still hold for 1.8 on the copies whose register port 1.8 keeps
+ci-ack-function: ack-src
+	$(SIGNOFF) run $(ACK_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ack_ci_function
+	$(MAKE) --no-print-directory -k ack-before ack-stops ack-stops-bad ack-split ack-unchanged hold-split \
+	    hold-split-bad hold-unchanged repair-split-bad repair-before repair-monitor-words repair-monitor-words-bad
 
-# The 1.7 layout through detailed routing, fill and the GDS, with its constraints and taps on the
+# The 1.8 layout through detailed routing, fill and the GDS, with its constraints and taps on the
 # placed layout
-ci-hold-layout: layout-hold
-	$(MAKE) --no-print-directory SPARE_HOLD=1 signoff-early-hold
+ci-ack-layout: layout-ack
+	$(MAKE) --no-print-directory SPARE_HOLD=1 signoff-early-ack
 
-# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.7 layout and its
+# Floorplan with its bad case, clock, abutment, reset and scan-shift checks on the 1.8 layout and its
 # RTL
-ci-hold-checks: layout-hold
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-floorplan-hold check-floorplan-hold-bad \
-	    check-clocks-hold check-abutments-hold reset-x-hold-rtl reset-x-hold scan-shift-hold
+ci-ack-checks: layout-ack
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-floorplan-ack check-floorplan-ack-bad \
+	    check-clocks-ack check-abutments-ack reset-x-ack-rtl reset-x-ack scan-shift-ack
 
-# The 1.7 netlist proved equal to its RTL, and the proof seen failing on a changed netlist
-ci-hold-equiv: layout-hold
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 equiv-hold equiv-hold-bad
+# The 1.8 netlist proved equal to its RTL, and the proof seen failing on a changed netlist
+ci-ack-equiv: layout-ack
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 equiv-ack equiv-ack-bad
 
 # Unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router
 # violations, slack, gate simulation and the committed hand-off views against the built ones on the
-# 1.7 layout; misses that signoff/pending lists leave it open
-ci-hold-signoff: layout-hold
-	$(MAKE) --no-print-directory SPARE_HOLD=1 handoff-hold
-	$(SIGNOFF) run $(HOLD_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,gatesim,rebuilt \
-	    --out build/signoff_hold_ci_layout
+# 1.8 layout; misses that signoff/pending lists leave it open
+ci-ack-signoff: layout-ack
+	$(MAKE) --no-print-directory SPARE_HOLD=1 handoff-ack
+	$(SIGNOFF) run $(ACK_CONFIG) --only sdc,constrained,exceptions,macros,grid,routing,parasitics,slack,gatesim,rebuilt \
+	    --out build/signoff_ack_ci_layout
 
-# Spares within reach of each case of change on the 1.7 layout, and the report seen failing on a
+# Spares within reach of each case of change on the 1.8 layout, and the report seen failing on a
 # layout with the spares of one region removed
-ci-hold-report: layout-hold
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 spare-report-hold spare-report-hold-bad
+ci-ack-report: layout-ack
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 spare-report-ack spare-report-ack-bad
 
-# SRAM clock pulses against accesses on the 1.7 layout, also seen failing on a bad copy
-ci-hold-gating: layout-hold
-	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-hold check-gating-hold-bad
+# SRAM clock pulses against accesses on the 1.8 layout, also seen failing on a bad copy
+ci-ack-gating: layout-ack
+	$(MAKE) --no-print-directory -k SPARE_HOLD=1 check-gating-ack check-gating-ack-bad
 
 # Release 1.0 flow
 # Full-size flow through detailed routing, fill and the GDS
@@ -212,9 +211,24 @@ signoff-1v7: layout-hold
 	echo "signoff-1v7: $$failed parts failed"; \
 	test $$failed -eq 0
 
+# Release 1.8 from a clean checkout, in the same way, as a run of its own: its layout, hand-off views,
+# whole configuration, the project's checks, the spare report, the stop record and the new runs with
+# their failure on the release 1.7 RTL. The gating check reads the workload activity of the whole
+# run.
+signoff-1v8: layout-ack
+	@failed=0; \
+	for part in $(ACK_SIGNOFF_PARTS); do \
+	    echo "signoff-1v8: $$part"; \
+	    $(MAKE) --no-print-directory $$part SPARE_HOLD=1 \
+	        SPARE_GATING_ACTIVITY=build/signoff_ack/activity/activity.tcl \
+	        || { failed=$$((failed + 1)); echo "signoff-1v8: $$part FAILED"; }; \
+	done; \
+	echo "signoff-1v8: $$failed parts failed"; \
+	test $$failed -eq 0
+
 # Every release, one run after the other, since DRC has memory for only one whole sign-off at a
 # time. Each run goes ahead after a failure of the one before.
-SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7
+SIGNOFF_RUNS = signoff signoff-1v2 signoff-1v3 signoff-1v4 signoff-1v6 signoff-1v7 signoff-1v8
 
 signoff-all:
 	@failed=0; \
