@@ -13,6 +13,20 @@ kenora_ec,setup_slack_ns,0.239654
 kenora_ec,synth_cells,86002
 kenora_ec,timed_endpoints,65155
 kenora_ec,wire_length_um,4.84403e+06
+kenora_ec-ack,bench_samples_per_cnv_cycle,1
+kenora_ec-ack,cell_area_um2,1.04373e+06
+kenora_ec-ack,core_area_um2,5.66452e+06
+kenora_ec-ack,die_area_um2,5.86899e+06
+kenora_ec-ack,excepted_endpoints,860
+kenora_ec-ack,exceptions,28
+kenora_ec-ack,hold_slack_ns,0.066795
+kenora_ec-ack,max_delays_ns,49.435
+kenora_ec-ack,period_ns,9.435
+kenora_ec-ack,power_mw,184.381
+kenora_ec-ack,setup_slack_ns,0.303987
+kenora_ec-ack,synth_cells,86461
+kenora_ec-ack,timed_endpoints,65689
+kenora_ec-ack,wire_length_um,4.53055e+06
 kenora_ec-compact,bench_samples_per_cnv_cycle,1
 kenora_ec-compact,cell_area_um2,1.05066e+06
 kenora_ec-compact,core_area_um2,5.66452e+06
