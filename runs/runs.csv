@@ -68,3 +68,7 @@ repair_layout6,2026-12-27,f0ec1e6+,final,85726,-2.752,-168.077,0.091,14,0,,wires
 repair_layout7,2026-12-27,f0ec1e6+,final,85726,0.452,0.000,0.090,1021,0,,slew repair with a 20% margin in a second round on the global routes of the repaired nets: 74 buffers in 46 nets; sign-off's slew and slack pass (+0.534 / +0.096 ns); its incremental route ends 1021 tracks over
 repair_final,2026-12-27,575599a,final,85726,0.444,0.000,0.086,201,0,,release 1.6 as released: the second slew round and a full global route after it; 14 tracks before the round and 201 on 200 edges after it; sign-off's slew and slack pass (+0.526 / +0.098 ns); runs/release_1.6.rst
 hold_final,2026-12-27,71ca481,final,86856,0.401,0.000,0.104,15,0,,release 1.7 as released: the 1.6 flow on the 1.7 sources; the second slew round inserts 2 buffers and the route ends 15 tracks over; sign-off's slew and slack pass (+0.498 / +0.090 ns); runs/release_1.7.rst
+ack_layout1,2026-12-27,a84581a,final,86471,0.554,0.000,0.086,3,0,,first 1.8 layout: the 1.6 flow on the 1.8 sources with the pins placed by the floorplan; 115 pins moved by up to 229 um from their 1.7 places; dropped
+ack_layout2,2026-12-27,a84581a+,final,86471,,,,43,324,,the 1.7 pins set by place_pin: centres halfway between database units put the pins off the grid; 324 off-grid router violations on met2 and 143 nets over an antenna rule; dropped
+ack_layout3,2026-12-27,8416325,final,86471,0.259,0.000,0.095,18,0,,the 1.7 pins drawn in database units; sign-off's clock check read 155.5 ps of slew at tt on 36 clock pins against 150 ps; dropped
+ack_final,2026-12-27,bb29057,final,86471,0.179,0.000,0.059,23,0,,release 1.8: the 1.7 pins drawn and the clock leaves aimed at 0.18 ns; runs/release_1.8.rst

@@ -8,46 +8,62 @@ ADC sample. It is one flat level, `kenora_ec`, in sky130hd with ten
 512 x 32 SRAMs, 46 echo lanes (138 taps) and three asynchronous clocks
 (dsp_clk 105.984 MHz, cnv_clk 35.328 MHz, hclk 75 MHz).
 
-![Placed kenora_ec, release 1.7](doc/layout_1v7.png)
+![Placed kenora_ec, release 1.8](doc/layout_1v8.png)
 
-The placed release 1.7 design: the 3 x 3 CE SRAM array in the north-west,
+The placed release 1.8 design: the 3 x 3 CE SRAM array in the north-west,
 the history SRAM at the west end of the south strip, the echo lanes in the
 band below the array, the south strip and the east strip, and the keep-out at
 the south-east corner, with the spare islands drawn in yellow. The pictures
-of the release 1.6, 1.4 and 1.3 placements and of the release 1.0 placement, with
-the history SRAM in the east strip, are [doc/layout_1v6.png](doc/layout_1v6.png), [doc/layout_1v4.png](doc/layout_1v4.png),
+of the release 1.7, 1.6, 1.4 and 1.3 placements and of the release 1.0 placement, with
+the history SRAM in the east strip, are [doc/layout_1v7.png](doc/layout_1v7.png), [doc/layout_1v6.png](doc/layout_1v6.png), [doc/layout_1v4.png](doc/layout_1v4.png),
 [doc/layout_1v3.png](doc/layout_1v3.png) and [doc/layout.png](doc/layout.png).
 
 ## Status
 
-This is release 1.7, commit 71ca481. It is a new layout of the release 1.6
-function with one RTL repair. The register port's holding registers and read
-index now load only while a flag that the hclk reset clears shows no request
-outstanding (`cfg_idle_q`, `rd_idle_q`). An hclk reset clears and sets the
-flops of the register port each at its own moment, and in release 1.6 an hclk
-edge in that skew could open the load enable of the holding registers while
-the dsp side took an update, which then applied a mix of the update and the
-defaults, such as `DELAY` 4 for 20. A second `READ_SELECT` write at the
-reset could reload the index of a pending read the same way. The change is a
-patch in [hold/](hold/), which `make hold-src` applies after those of
-release 1.6. The new test is the register crossing bench of `make
-hold-split`, which places at the hclk edge of the assertion every value that
-the flops feeding each enable can settle to. `make hold-split-bad` shows it
-failing on the release 1.6 RTL, in 5 of 48 configuration placements and 1 of
-4 read placements. `ID` still reads version 3, since the change adds no
-feature. The layout is the release 1.6 flow on the 1.7 sources (`make
-layout-hold`, 5 minutes on 8 threads). Its sign-off configuration is
-`signoff/kenora_ec_hold.toml` and its views are in `handoff/hold/`. The
-outline and supplies are those of release 1.4, and every pin is on its 1.4
-edge, but 47 pins lie up to 92.5 um from their 1.6 places
-([doc/integration.rst](doc/integration.rst)).
-**Release 1.7 is signed off**: its configuration's whole run ended
-`SIGNOFF PASS kenora_ec-hold: 30 passed; not applicable: frozen, levels,
-faults, record`, and its `--release` run `SIGNOFF PASS kenora_ec-hold: 31
-passed`, with setup met by +0.498 ns and hold by +0.090 ns. Every project
-check passed but the spare report, which ends OPEN on one listed case. It takes 185.8 mW (estimate), and its global route ends 15 tracks over
-against 201 for release 1.6. The repair, the layout and the figures against
-1.6 are in [runs/release_1.7.rst](runs/release_1.7.rst).
+This is release 1.8, commit bb29057. It is a new layout of the release 1.7
+function with one RTL repair. The converter link now reports its stops to the
+dsp side as rounds of a two-bit Gray count and serves only at a round that the
+dsp side has released, and `dsp_stop_ack` rises only while a round is open.
+The dsp side releases only while neither `DSP_STOP` nor `dsp_stop_ack` is up,
+so a round that the cnv side began for an earlier stop now holds the link out
+of service until the present request is cleared. In release 1.7 a `DSP_STOP`
+set again within about 80 ns of the write that cleared `DSP_STOP` or
+`CNV_STOP` was acknowledged on the link's report of the earlier stop, and the
+link then served a converter cycle with `dsp_stop_ack` high, also after
+dsp_clk had been stopped under it. The change is a patch in [ack/](ack/),
+which `make ack-src` applies after those of release 1.7. The new tests are
+the restop run of the bench, which sets `DSP_STOP` again 30 to 100 ns after a
+clear, and the converter link stop bench of `make ack-stops`. `make
+ack-before` and `make ack-stops-bad` show them failing on the release 1.7
+RTL, the first in 40 of 116 rounds. `ID` still reads version 3, since the
+change adds no feature. The layout is the release 1.6 flow on the 1.8 sources
+(`make layout-ack`, 5 minutes on 8 threads), with every pin held at its 1.7
+place and the clock leaves aimed at 0.18 ns of slew
+([flow/ack/settings.mk](flow/ack/settings.mk)). Its sign-off configuration is
+`signoff/kenora_ec_ack.toml` and its views are in `handoff/ack/`, with the
+outline, supplies and pin shapes of release 1.7.
+**Release 1.8 is signed off**: its configuration's whole run ended `SIGNOFF
+PASS kenora_ec-ack: 30 passed; not applicable: frozen, levels, faults,
+record`, and its `--release` run `SIGNOFF PASS kenora_ec-ack: 31 passed`, with setup met by +0.304 ns and hold by +0.067 ns.
+Every project check passed but the spare report, which ends OPEN on one
+listed case. It takes 184.4 mW (estimate), and its global route ends 23
+tracks over against 15 for release 1.7. The repair, the tests, the layouts tried and the figures against 1.7 are
+in [runs/release_1.8.rst](runs/release_1.8.rst).
+
+Release 1.7, commit 71ca481, was a new layout of the release 1.6 function
+with one RTL repair. The register port's holding registers and read index
+load only while a flag that the hclk reset clears shows no request
+outstanding (`cfg_idle_q`, `rd_idle_q`), so that an hclk reset's clears and
+sets, landing each at its own moment, can no longer reload them while the dsp
+side takes them. The change is a patch in [hold/](hold/), which release 1.8
+keeps, and its test is the register crossing bench of `make hold-split`,
+which fails on the release 1.6 RTL (`make hold-split-bad`). Its sign-off
+configuration is `signoff/kenora_ec_hold.toml` and its views are in
+`handoff/hold/`. Release 1.7 was signed off, with setup met by +0.498 ns and
+hold by +0.090 ns, 185.8 mW (estimate) and 15 tracks of global-route
+overflow ([runs/release_1.7.rst](runs/release_1.7.rst)). Its layout and `make
+signoff-1v7` still run from this repository but are not part of CI since
+release 1.8.
 
 Release 1.6, commit 82331b3, was a new layout of the release 1.5 function
 with three RTL repairs:
@@ -69,14 +85,14 @@ with three RTL repairs:
   internal release.
 
 The changes are patches in [repair/](repair/), which `make repair-src`
-applies after those of releases 1.1, 1.2 and 1.5, and which release 1.7
-keeps. The new tests are the aborts run and the readyout cases of the regs
+applies after those of releases 1.1, 1.2 and 1.5, and which releases 1.7
+and 1.8 keep. The new tests are the aborts run and the readyout cases of the regs
 run of the bench, and the converter link bench of `make repair-split`. `make
 repair-before` and `make repair-split-bad` show them failing on the release
 1.5 RTL. Its layout (`make layout-repair`) has a second slew repair on the
 global routes of the nets that the timing repairs made
-([flow/repair/settings.mk](flow/repair/settings.mk)), which release 1.7
-keeps. Its sign-off configuration is `signoff/kenora_ec_repair.toml` and its
+([flow/repair/settings.mk](flow/repair/settings.mk)), which releases 1.7
+and 1.8 keep. Its sign-off configuration is `signoff/kenora_ec_repair.toml` and its
 views are in `handoff/repair/`. Release 1.6 was signed off, with setup met by
 +0.526 ns and hold by +0.098 ns, 189.0 mW (estimate) and 201 tracks of
 global-route overflow ([runs/release_1.6.rst](runs/release_1.6.rst)). Its
@@ -86,9 +102,9 @@ part of CI since release 1.7.
 The ECO of release 1.1 (`make eco-layout` and its checks, now
 `eco_checks.mk`) and the metal-only change of release 1.5 (`eco2.mk` and the
 files it includes, `flow/eco2/`, `eco2/edit.tsv`) are not part of the build
-and CI since release 1.6, and releases 1.6 and 1.7 need neither. They stay
+and CI since release 1.6, and releases 1.6 to 1.8 need neither. They stay
 in the tree and run at commit bd8f189. Their RTL, model and bench patches
-stay in the build, since releases 1.6 and 1.7 apply them.
+stay in the build, since releases 1.6 to 1.8 apply them.
 
 Release 1.5, commit a8eb178, was the first metal-only change of
 release 1.4: `CLIP_COUNT` (0x805) now restarts on each answered read, as
@@ -242,44 +258,48 @@ are the same ([runs/release_1.6.rst](runs/release_1.6.rst)). The release
 of `make signoff-1v7`, run one by one on the layout that `make layout-hold`
 built from files equal to those of commit 71ca481. A clean clone of commit
 420a231 rebuilt that layout byte for byte
-([runs/release_1.7.rst](runs/release_1.7.rst)). The SRAM
+([runs/release_1.7.rst](runs/release_1.7.rst)). The release
+1.8 figures come from the whole run of its configuration and every other part
+of `make signoff-1v8`, run one by one on the layout that `make layout-ack`
+built from files equal to those of commit bb29057
+([runs/release_1.8.rst](runs/release_1.8.rst)). The SRAM
 macros have typical timing and power
 views only, so every timing, power and IR figure that involves an SRAM is an
 estimate.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Release 1.5, `make signoff-1v5` of a8eb178 | Release 1.6, `make signoff-1v6` of 82331b3 | Release 1.7, `make signoff-1v7` of 71ca481 | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | the cells of 1.4; 46 spare cells used | 85,129 logic cells, and 2,045 spare cells | 86,218 logic cells, and 2,045 spare cells | sign-off `size` |
-| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
-| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | +0.331 ns (func, `clip_count_q[30]`) | +0.526 ns (func, lane product) | +0.498 ns (func, lane product) | sign-off `slack` |
-| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | +0.088 ns (ff, scan input into a lane) | +0.098 ns (ff, scan input into the CE unit) | +0.090 ns (ff, scan path from a lane into the interpolator) | sign-off `slack` |
-| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | recovery +1.827 ns (ss), removal +0.090 ns (ff) | recovery +0.699 ns (ss), removal +0.105 ns (ff) | recovery +2.155 ns (ss), removal +0.092 ns (ff) | sign-off `slack`, `exceptions` |
-| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
-| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | 0.433 / 3.345 ns | 0.401 / 3.693 ns | 0.522 / 3.467 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare`, `make check-clocks-repair`, `make check-clocks-hold` |
-| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | 0.034 / 1.129 ns | 0.032 / 1.125 ns | 0.043 / 1.226 ns | same |
-| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | 0.033 / 0.890 ns | 0.033 / 0.906 ns | 0.030 / 1.006 ns | same |
-| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
-| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | the 1.2 record stands; the change is in two read words | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v6.rst](runs/stops_1v6.rst) | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v7.rst](runs/stops_1v7.rst) | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp`, `make stops-repair`, `make stops-hold` |
-| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | the 1.3 outline, 70.6% | the 1.3 outline, 69.6% | the 1.3 outline, 69.7% | sign-off `placement`, `goals` |
-| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare`, `make check-floorplan-repair`, `make check-floorplan-hold` |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4, the change on met1 to met3 | met1 to met4 | met1 to met4 | sign-off `routing` |
-| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the change routes its 90 nets alone | 201 tracks after the second slew repair, 14 before it | 15 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
-| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | 0.92% (16.6 mV) | 0.92% (16.5 mV) | 0.93% (16.8 mV) | sign-off `ir`, estimate |
-| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | 185.1 mW | 189.0 mW | 185.8 mW | sign-off `power`, estimate |
-| DRC | clean | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `drc` |
-| LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
-| Slew at the slow corner | 0.75 ns | met | met | met | met | met | 20 pins over, worst 0.904 ns (open) | met | met | sign-off `electrical` |
-| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.5 RTL | proved against the 1.6 RTL | proved against the 1.7 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare`, `make equiv-repair`, `make equiv-hold` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass with the clips run, 99.2% lines and 98.4% branches, 30/30 and 20/20; 10 hand-placed mutants all caught or proved harmless | pass with the aborts run, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants) | pass, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants); the register crossing bench passes | sign-off `bench`, `coverage`, `mutants`; `make hold-split` |
-| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
-| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,686 flops | pass, 13,688 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare`, `make scan-shift-repair`, `make scan-shift-hold` |
-| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | pass on the 1.5 RTL and netlist | pass on the 1.6 RTL and netlist | pass on the 1.7 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare`, `make reset-x-repair`, `make reset-x-hold` |
-| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | 0 / 0, 91 nets rerouted, only mcon to met4 changed |  | | sign-off `frozen`, `goals` |
-| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | the function changes | the repairs change the ports in reset | those of 1.6 | `make trace-compare` |
-| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare`, `make check-gating-repair`, `make check-gating-hold` |
-| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | 46 used; 10 first legs over the slew limit with sign-off's parasitics (open) | 2,045 spare cells in 103 islands; bit 31 of the `CLIP_COUNT` clear out of reach (open) | 2,045 spare cells in 103 islands; bit 11 of the `CLIP_COUNT` clear out of reach (open) | `make spare-report`, `make spare-report-repair`, `make spare-report-hold`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Target | Specification | Release 1.0, `make signoff` of 98327f9 | Release 1.1, `make signoff` of c8d64c1 | Release 1.2, `make signoff-1v2` of 1a7a5ee | Release 1.3, `make signoff-1v3` of 04bf9c8 | Release 1.4, `make signoff-1v4` of 02d3dcf | Release 1.5, `make signoff-1v5` of a8eb178 | Release 1.6, `make signoff-1v6` of 82331b3 | Release 1.7, `make signoff-1v7` of 71ca481 | Release 1.8, `make signoff-1v8` of bb29057 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Size | about 85,000 cells, LANES 20 to 48 | 85,307 logic cells at LANES = 46 | 86,351 logic cells | 84,860 logic cells | 84,860 logic cells | 84,860 logic cells, and 2,045 spare cells | the cells of 1.4; 46 spare cells used | 85,129 logic cells, and 2,045 spare cells | 86,218 logic cells, and 2,045 spare cells | 85,970 logic cells, and 2,045 spare cells | sign-off `size` |
+| Throughput | 1.0 sample each way a converter cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `goals` |
+| Setup, ss 1.60 V 100 C, both modes | slack >= 0 | +0.240 ns (func, hclk) | +0.229 ns (func, hclk) | +0.391 ns (func, lane product) | +0.724 ns (func, hclk) | +0.670 ns (func, lane product) | +0.331 ns (func, `clip_count_q[30]`) | +0.526 ns (func, lane product) | +0.498 ns (func, lane product) | +0.304 ns (func, lane product) | sign-off `slack` |
+| Hold, ss and ff, both modes | slack >= 0 | +0.079 ns (ff) | +0.080 ns (ff) | +0.031 ns (ff, `tx_data` input) | +0.051 ns (ff, scan path into the transmit FIFO) | +0.088 ns (ff, scan input into a lane) | +0.088 ns (ff, scan input into a lane) | +0.098 ns (ff, scan input into the CE unit) | +0.090 ns (ff, scan path from a lane into the interpolator) | +0.067 ns (ff, scan path from one lane into the next) | sign-off `slack` |
+| Recovery and removal, every reset pin | met, no exception | recovery +1.395 ns (ss), removal +0.086 ns (ff) | recovery +1.394 ns (ss), removal +0.086 ns (ff) | recovery +2.255 ns (ss), removal +0.056 ns (ff) | recovery +1.750 ns (ss), removal +0.066 ns (ff) | recovery +1.833 ns (ss), removal +0.090 ns (ff) | recovery +1.827 ns (ss), removal +0.090 ns (ff) | recovery +0.699 ns (ss), removal +0.105 ns (ff) | recovery +2.155 ns (ss), removal +0.092 ns (ff) | recovery +0.812 ns (ss), removal +0.113 ns (ff) | sign-off `slack`, `exceptions` |
+| Port budgets, drivers, loads, derates | as the limits | met | met | met | met | met | met | met | met | met | sign-off `sdc`, `constrained`, `clocks` |
+| dsp_clk skew / insertion (ss) | 0.6 / 4.0 ns | 0.365 / 3.773 ns | 0.369 / 3.777 ns | 0.478 / 3.532 ns | 0.496 / 3.221 ns | 0.433 / 3.345 ns | 0.433 / 3.345 ns | 0.401 / 3.693 ns | 0.522 / 3.467 ns | 0.546 / 3.335 ns | `make check-clocks`, `make check-clocks-eco`, `make check-clocks-lp`, `make check-clocks-compact`, `make check-clocks-spare`, `make check-clocks-repair`, `make check-clocks-hold`, `make check-clocks-ack` |
+| cnv_clk skew / insertion (ss) | 0.7 / 4.5 ns | 0.099 / 1.507 ns | 0.099 / 1.507 ns | 0.138 / 1.607 ns | 0.062 / 1.148 ns | 0.034 / 1.129 ns | 0.034 / 1.129 ns | 0.032 / 1.125 ns | 0.043 / 1.226 ns | 0.032 / 1.113 ns | same |
+| hclk skew / insertion (ss) | 0.7 / 5.0 ns | 0.038 / 1.547 ns | 0.037 / 1.550 ns | 0.035 / 0.991 ns | 0.047 / 0.931 ns | 0.033 / 0.890 ns | 0.033 / 0.890 ns | 0.033 / 0.906 ns | 0.030 / 1.006 ns | 0.013 / 0.903 ns | same |
+| ADC latency | 16 dsp_clk cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench assertion, every run |
+| Stop acknowledge / return to service | 16 / 64 own cycles | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events | not recorded again; the stops runs of the bench pass | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v2.rst](runs/stops_1v2.rst) | the 1.2 record stands, since the RTL is the same | the 1.2 record stands, since the RTL is the same | the 1.2 record stands; the change is in two read words | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v6.rst](runs/stops_1v6.rst) | 11 / 37 (dsp_clk), 3 / 12 (cnv_clk) in 50 events, [runs/stops_1v7.rst](runs/stops_1v7.rst) | 11 / 43 (dsp_clk), 3 / 14 (cnv_clk) in 50 events, [runs/stops_1v8.rst](runs/stops_1v8.rst); `dsp_stop_ack` never high in a cycle in service (restop run, `make ack-stops`) | `make stops`, [runs/stops.rst](runs/stops.rst); `make stops-lp`, `make stops-repair`, `make stops-hold`, `make stops-ack` |
+| Outline | about 1.3:1, 55% utilization, at most 7,340,000 um2 | 3,077.40 x 2,382.72 um (7,332,583 um2), 55.9% | the same outline, 55.9% | the 1.0 outline, 55.7% | 2,762.76 x 2,124.32 um (5,868,986 um2, goal at most 5,870,000), 70.8% | the 1.3 outline, 70.6% | the 1.3 outline, 70.6% | the 1.3 outline, 69.6% | the 1.3 outline, 69.7% | the 1.3 outline, 69.4% | sign-off `placement`, `goals` |
+| Keep-out | 400 x 400 um at the south-east | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | empty on every layer | `make check-floorplan`, `make check-floorplan-eco`, `make check-floorplan-lp`, `make check-floorplan-compact`, `make check-floorplan-spare`, `make check-floorplan-repair`, `make check-floorplan-hold`, `make check-floorplan-ack` |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4, the change on met1 to met3 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off `routing` |
+| Global-route overflow | none, from release 1.3 | 4 tracks | the ECO's incremental route on the 1.0 route | 9 tracks | 6 tracks | 5 tracks | the change routes its 90 nets alone | 201 tracks after the second slew repair, 14 before it | 15 tracks | 23 tracks | the flow's global route, [runs/area_1v3.rst](runs/area_1v3.rst), [runs/spare_1v4.rst](runs/spare_1v4.rst) |
+| Static IR drop | 2% each rail | 0.78% (14.1 mV) | 0.79% (14.2 mV) | 0.84% (15.1 mV) | 0.93% (16.7 mV) | 0.92% (16.6 mV) | 0.92% (16.6 mV) | 0.92% (16.5 mV) | 0.93% (16.8 mV) | 0.88% (15.8 mV) | sign-off `ir`, estimate |
+| Power, 17a workload | at most 200 mW from release 1.2 | 255 mW | 256 mW | 190.5 mW | 185.1 mW | 185.1 mW | 185.1 mW | 189.0 mW | 185.8 mW | 184.4 mW | sign-off `power`, estimate |
+| DRC | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `drc` |
+| LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | sign-off `lvs`, `antenna`, `routing` |
+| Slew at the slow corner | 0.75 ns | met | met | met | met | met | 20 pins over, worst 0.904 ns (open) | met | met | met | sign-off `electrical` |
+| Equivalence, netlists vs RTL | proved | proved | proved against the patched RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.2 RTL | proved against the 1.5 RTL | proved against the 1.6 RTL | proved against the 1.7 RTL | proved against the 1.8 RTL | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-eco`, `make equiv-lp`, `make equiv-compact`, `make equiv-spare`, `make equiv-repair`, `make equiv-hold`, `make equiv-ack` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 19/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass, 99.2% lines and 98.4% branches, 30/30 and 20/20 | pass with the clips run, 99.2% lines and 98.4% branches, 30/30 and 20/20; 10 hand-placed mutants all caught or proved harmless | pass with the aborts run, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants) | pass, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants); the register crossing bench passes | pass with the restop rounds, 99.0% lines and 98.1% branches, every mutant killed (100% of all and of control mutants); the converter link stop bench passes | sign-off `bench`, `coverage`, `mutants`; `make hold-split`, `make ack-stops` |
+| Gate simulation | pass | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | pass on the synthesized and final netlists | sign-off `gatesim` |
+| Scan shift, 16 chains | no lost bit | pass, 13,636 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,685 flops | pass, 13,686 flops | pass, 13,688 flops | pass, 13,694 flops | `make scan-shift`, `make scan-shift-eco`, `make scan-shift-lp`, `make scan-shift-compact`, `make scan-shift-spare`, `make scan-shift-repair`, `make scan-shift-hold`, `make scan-shift-ack` |
+| Reset, four-state | no unknown control output | pass on RTL and final netlist | pass on the patched RTL and the ECO netlist | pass on the 1.2 RTL and netlist | pass on the 1.3 netlist (the RTL is that of 1.2) | pass on the 1.4 netlist and the 1.2 RTL | pass on the 1.5 RTL and netlist | pass on the 1.6 RTL and netlist | pass on the 1.7 RTL and netlist | pass on the 1.8 RTL and netlist | `make reset-x`, `make reset-x-eco`, `make reset-x-lp`, `make reset-x-compact`, `make reset-x-spare`, `make reset-x-repair`, `make reset-x-hold`, `make reset-x-ack` |
+| ECO cells added / start cells moved | at most 1,000 / 0 |  | 579 / 0 |  |  |  | 0 / 0, 91 nets rerouted, only mcon to met4 changed |  |  | | sign-off `frozen`, `goals` |
+| Port traces against release 1.1 | equal, cycle for cycle |  |  | equal on all 10 bench runs | the RTL is that of 1.2 | the RTL is that of 1.2 | the function changes | the repairs change the ports in reset | those of 1.6 | those of 1.7 but for the stop handshake | `make trace-compare` |
+| SRAM clock pulses against accesses | equal |  | every pin pulses in every cycle | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | equal on all 20 pins | `make check-gating`, `make check-gating-compact`, `make check-gating-spare`, `make check-gating-repair`, `make check-gating-hold`, `make check-gating-ack` |
+| Spare cells for metal-only changes | each likely change within reach at ss, from release 1.4 |  |  |  |  | every case within reach: 103 islands, 2,045 cells, 12,759 um2 | 46 used; 10 first legs over the slew limit with sign-off's parasitics (open) | 2,045 spare cells in 103 islands; bit 31 of the `CLIP_COUNT` clear out of reach (open) | 2,045 spare cells in 103 islands; bit 11 of the `CLIP_COUNT` clear out of reach (open) | 2,045 spare cells in 103 islands; bits 5, 7, 9 and 31 of the `CLIP_COUNT` clear out of reach (open) | `make spare-report`, `make spare-report-repair`, `make spare-report-hold`, `make spare-report-ack`, [runs/spare_1v4.rst](runs/spare_1v4.rst) |
 
 Global routing of the 1.0 layout ends 4 tracks over the adjusted capacity, 8
 after the repairs that follow it, that of the 1.2 layout 9 tracks, that of
@@ -352,6 +372,17 @@ the 1.6 converter link bench and `CLIP_COUNT` proof run, and its sign-off
 configuration passes in full with every target of release 1.4 still met but
 global-route overflow, now 15 tracks.
 
+Release 1.8 closes a fault of the release 1.7 RTL (review R43): a
+`DSP_STOP` set again soon after a clear was acknowledged on the link's report
+of the earlier stop while the link returned to service. The restop run and
+the converter link stop bench fail on the release 1.7 RTL and pass on 1.8
+(`make ack-before`, `make ack-stops-bad`, `make ack-stops`), `make
+ack-unchanged` shows that 1.8 changes `cnv_link` alone, so the 1.6 and 1.7
+checks of the register port stand, and the 1.6 converter link bench passes on
+the 1.8 link (`make ack-split`). Every pin of the 1.8 abstract lies where the
+1.7 abstract has it. Its sign-off configuration passes in full with every target of release 1.4
+still met but global-route overflow, now 23 tracks.
+
 Three misses of the layout of commit 408c76c are now closed:
 
 - DRC: the 12 npc.2 markers came from and2_0, whose npc stops short of one
@@ -365,18 +396,30 @@ Three misses of the layout of commit 408c76c are now closed:
 
 Open:
 
-- Global routing of the 1.7 layout ends 15 tracks over its adjusted
-  capacity, against none in the plan. Detailed routing is clean. The 1.6
-  layout ended 201 tracks over after its second slew repair, which inserted
-  74 buffers in the CE array's first column channel; on the 1.7 placement
-  that repair inserted 2 ([runs/release_1.7.rst](runs/release_1.7.rst)).
-- The spare report of the 1.7 layout finds no spare for bit 11 of the
-  `CLIP_COUNT` clear with both legs within the slew limit: its `a221oi_2`
-  driver would carry 46.6 fF on the first leg against 20.8 fF. The other 31
-  bits are within reach. The case stands for a further change of a counter
-  that release 1.5 already clears, and `make spare-report-hold` ends OPEN on
-  it (signoff/pending). On the 1.6 layout the bit out of reach was bit 31
-  (`make spare-report-repair`).
+- Global routing of the 1.8 layout ends 23 tracks over its adjusted
+  capacity, against none in the plan. Detailed routing is clean. The 1.7
+  layout ended 15 tracks over, and the 1.6 layout 201 after its second slew
+  repair, which inserted 74 buffers in the CE array's first column channel
+  ([runs/release_1.8.rst](runs/release_1.8.rst)).
+- The spare report of the 1.8 layout finds no spare for bits 5, 7, 9 and 31
+  of the `CLIP_COUNT` clear with both legs within the slew limit: their
+  drive-1 and drive-2 drivers would carry 40.5 to 55.5 fF on the first leg
+  against 12.0 to 23.1 fF. The other 28 bits are within reach. The case
+  stands for a further change of a counter that release 1.5 already clears,
+  and `make spare-report-ack` ends OPEN on it (signoff/pending). On the 1.7
+  and 1.6 layouts the bits out of reach were bit 11 and bit 31 (`make
+  spare-report-hold`, `make spare-report-repair`).
+- The restop run sets only `DSP_STOP` again, with cnv_clk running and no
+  reset in a round, at random rather than swept phases. The converter link
+  stop bench covers the other stop cases at the link's ports, but it runs in
+  zero delay, so no synchronizer takes its extra cycle, and it draws no reset
+  of one domain while the other domain's clock is stopped, no overlapping dsp
+  and cnv resets, no request set in its own domain's reset and no hclk reset.
+  Sign-off does not run it.
+- After a clear, the link returns to service one round trip between the
+  domains later than in release 1.7, and two round trips later when the
+  request was set again while the previous round was open. The stop record
+  gives 43 dsp_clk cycles at worst against the limit of 64.
 - A cnv reset asserted inside the capture window of the rising edge that
   ends a cycle in service can count that cycle although `dac_valid` fell
   before the edge. A converter that ignores the DAC interface from the
@@ -406,10 +449,10 @@ Open:
   It is safe because that answer comes at least one dsp_clk edge before a
   new read can load its index. A deeper read pipeline in the core would
   break this without a test failing.
-- The bench takes 65 s (1.6) to 88 s (1.7, with other checks beside it) in
-  sign-off's simulator, over the 40 s at which sign-off notes that gate
-  simulation and mutants slow down.
-- `ID` reads version 3 in releases 1.5 to 1.7, so software cannot tell them
+- The bench takes 65 s (1.6) to 66 s (1.8) in sign-off's simulator,
+  over the 40 s at which sign-off notes that gate simulation and mutants
+  slow down.
+- `ID` reads version 3 in releases 1.5 to 1.8, so software cannot tell them
   apart by it.
 - Release 1.5 is not signed off. The first legs of `CLIP_COUNT` bits 0, 12,
   15, 17, 21, 22, 24, 25, 26 and 28, whose drive-1 `xor2`, `xnor2`, `a21oi`
@@ -507,8 +550,8 @@ Open:
 | `make ci` | the test command that CI runs (see below) |
 | `make flow` | synthesis, floorplan, scan, grid and placement, with the timing report and the picture |
 | `make layout` | the flow to the merged GDS, about 4 minutes on 8 threads |
-| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4`, `make signoff-1v6`, `make signoff-1v7` | the whole sign-off from a clean clone, in six runs: the 1.0 layout, its hand-off views, its configuration in full and the project's own checks on it; then the same for releases 1.2, 1.3 and 1.4; then the same for release 1.6, with the spare report, the stop record and the new tests on the 1.5 RTL; then the same for release 1.7, with the register crossing bench and its bad case on the 1.6 RTL (see below) |
-| `make signoff-all` | the six runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
+| `make signoff`, `make signoff-1v2`, `make signoff-1v3`, `make signoff-1v4`, `make signoff-1v6`, `make signoff-1v7`, `make signoff-1v8` | the whole sign-off from a clean clone, in seven runs: the 1.0 layout, its hand-off views, its configuration in full and the project's own checks on it; then the same for releases 1.2, 1.3 and 1.4; then the same for release 1.6, with the spare report, the stop record and the new tests on the 1.5 RTL; then the same for release 1.7, with the register crossing bench and its bad case on the 1.6 RTL; then the same for release 1.8, with the new tests and their failure on the 1.7 RTL (see below) |
+| `make signoff-all` | the seven runs above, one after the other, since DRC leaves memory for one whole sign-off at a time |
 | `make handoff`, `make handoff-views` | the hand-off views of the 1.0, 1.1 and 1.2 layouts (GDS, LEF, a Liberty model and SPEF for each corner, the netlist, the SDC of both modes), and the copy of the 1.0 layout's small ones into `handoff/`; the 1.3 and 1.4 views come from `make handoff-compact` and `make handoff-spare` |
 | `make check-floorplan`, `make check-clocks`, `make check-abutments`, `make check-abstract` | floorplan and scan targets, clock skew and insertion at every corner and mode, abutting cells against npc spacing, and the abstract's pin edges and supplies |
 | `make clock-latency`, `make worst-paths` | the dsp_clk latency breakdown stage by stage, and the five worst paths of each clock |
@@ -539,34 +582,38 @@ Open:
 | `make signoff-hold`, `make handoff-hold`, `make handoff-views-hold`, `make layout-image-hold` | the 1.7 configuration's whole sign-off run, its hand-off views, whose small ones and the spare list go to `handoff/hold/`, and the picture of the 1.7 placement |
 | `make check-clocks-hold`, `make check-floorplan-hold`, `make check-abutments-hold`, `make scan-shift-hold`, `make reset-x-hold`, `make reset-x-hold-rtl`, `make equiv-hold`, `make check-gating-hold`, `make spare-report-hold`, `make stops-hold` | the project's checks on the 1.7 layout and RTL, the proof of its netlist against the 1.7 RTL, the spare report and the stop record of the 1.7 RTL |
 | `make hold-split`, `make hold-split-bad`, `make hold-unchanged` | the register crossing bench on the 1.7 RTL and on the 1.6 RTL, where it must fail, and the check that 1.7 keeps the 1.6 `cnv_link` and `dsp_regs` |
+| `make ack-src`, `make layout-ack` | the sources of release 1.8 in `build/ack/src`, and its layout to the merged GDS in `build/ack/flow` by the 1.6 flow with the pins of 1.7, about 5 minutes on 8 threads |
+| `make signoff-1v8` | the 1.8 layout, its hand-off views, its sign-off configuration in full, the project's checks on it, the spare report, the stop record, the new tests with their failure on the 1.7 RTL, and the 1.6 and 1.7 checks that 1.8 keeps |
+| `make signoff-ack`, `make handoff-ack`, `make handoff-views-ack`, `make layout-image-ack` | the 1.8 configuration's whole sign-off run, its hand-off views, whose small ones and the spare list go to `handoff/ack/`, and the picture of the 1.8 placement |
+| `make check-clocks-ack`, `make check-floorplan-ack`, `make check-abutments-ack`, `make scan-shift-ack`, `make reset-x-ack`, `make reset-x-ack-rtl`, `make equiv-ack`, `make check-gating-ack`, `make spare-report-ack`, `make stops-ack` | the project's checks on the 1.8 layout and RTL, the proof of its netlist against the 1.8 RTL, the spare report and the stop record of the 1.8 RTL |
+| `make ack-stops`, `make ack-stops-bad`, `make ack-before`, `make ack-base-src`, `make ack-split`, `make ack-unchanged` | the converter link stop bench on the 1.8 RTL and on the 1.7 RTL, where it must fail, the restop run on the 1.7 RTL, where it must fail, the 1.7 RTL with the 1.8 bench in `build/ack/base`, the 1.6 converter link bench on the 1.8 link, and the check that 1.8 changes `cnv_link` alone |
 
 Each of the project's own checks has a target ending in `-bad`, which runs it
 on a bad input on which it must fail.
 
 `make ci` checks the generated tables and runs two sequences side by side.
-The first is release 1.7: the sign-off command's lock, design, bench,
-coverage and mutants checks on the 1.7 RTL, the register crossing bench with
-its bad case on the 1.6 RTL, the check that 1.7 keeps the 1.6 `cnv_link` and
-`dsp_regs`, the 1.6 converter link bench and `CLIP_COUNT` proof with their bad
-cases and the 1.6 runs seen failing on the 1.5 RTL, the 1.7 layout to GDS
-with the early sign-off on its placement, the project's floorplan (with its
-bad case), clock, abutment, reset and scan-shift checks on the 1.7 layout and
-RTL, the proof of its netlist with its bad case, its hand-off views and the
-sign-off checks for constraints, macros, supplies, routing, slack, gate
-simulation and the views, the spare report with its bad case and the gating
-check with its bad case. The second is the release 1.0 flow, which holds the
-bad cases of the project's own checks: the layout to GDS, the early
-sign-off, the floorplan check, the reset and scan shift simulations on the
-RTL and the final netlist, the clock, abutment and abstract checks, the stop
-record's reader, the interpolator mutant's proof, the timing correlation
-table and the equivalence proof, each with its bad case, and the sign-off
-checks on the routed layout. Each of the project's own checks is also run
-once on a bad input. CI leaves the whole 1.7 configuration (DRC, LVS, power,
-IR drop and the rest) and the stop record to `make signoff-1v7`, and the 1.2
-to 1.6 layouts to their own sign-off targets. A dry run of `.ci/run` from a clean clone of
-commit 420a231, with an empty HOME, passed all 14 steps in 58 minutes, and
-the 1.7 layout that it built equals the one signed off, byte for byte in the
-final DEF and in the synthesized and final netlists.
+The first is release 1.8: the sign-off command's lock, design, bench,
+coverage and mutants checks on the 1.8 RTL, the restop run and the converter
+link stop bench with their failure on the 1.7 RTL, the 1.6 converter link
+bench on the 1.8 link, the check that 1.8 changes `cnv_link` alone, the
+register crossing bench of 1.7 with its bad case, the 1.6 checks that 1.7
+and 1.8 keep (the `CLIP_COUNT` proof with its bad cases, the converter link
+bench's bad case and the 1.6 runs seen failing on the 1.5 RTL), the 1.8
+layout to GDS with the early sign-off on its placement, the project's
+floorplan (with its bad case), clock, abutment, reset and scan-shift checks
+on the 1.8 layout and RTL, the proof of its netlist with its bad case, its
+hand-off views and the sign-off checks for constraints, macros, supplies,
+routing, slack, gate simulation and the views, the spare report with its bad
+case and the gating check with its bad case. The second is the release 1.0
+flow, which holds the bad cases of the project's own checks: the layout to
+GDS, the early sign-off, the floorplan check, the reset and scan shift
+simulations on the RTL and the final netlist, the clock, abutment and
+abstract checks, the stop record's reader, the interpolator mutant's proof,
+the timing correlation table and the equivalence proof, each with its bad
+case, and the sign-off checks on the routed layout. Each of the project's own
+checks is also run once on a bad input. CI leaves the whole 1.8 configuration
+(DRC, LVS, power, IR drop and the rest) and the stop record to `make
+signoff-1v8`, and the 1.2 to 1.7 layouts to their own sign-off targets.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
@@ -579,15 +626,17 @@ listed in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and requests that meet
 - [doc/integration.rst](doc/integration.rst): pins, clocks, resets, supplies, port budgets, programming and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`, release 1.5's, with the clips run, from `eco2/tb.patch`, release 1.6's, with the aborts run, the readyout cases and the converter link bench, from `repair/tb.patch`, and release 1.7's, with the register crossing bench, from `hold/tb.patch`
+- [tb/README.rst](tb/README.rst): the testbench runs of release 1.0; release 1.1's copy, with the monitor run, comes from `eco/tb.patch`, release 1.5's, with the clips run, from `eco2/tb.patch`, release 1.6's, with the aborts run, the readyout cases and the converter link bench, from `repair/tb.patch`, release 1.7's, with the register crossing bench, from `hold/tb.patch`, and release 1.8's, with the restop run and the converter link stop bench, from `ack/tb.patch`
 - [eco/](eco/): the RTL, model, testbench and bench-run patches of release 1.1
 - [lp/](lp/): the RTL patch of release 1.2, applied after those of release 1.1
 - [eco2/](eco2/): the RTL, model, testbench and bench-run patches of release 1.5, applied after those of release 1.2, and its edit list
 - [repair/](repair/): the RTL, testbench and bench-run patches of release 1.6, applied after those of release 1.5
 - [hold/](hold/): the RTL and testbench patches of release 1.7, applied after those of release 1.6
-- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, in `handoff/spare/` those of the 1.4 layout with its spare list, in `handoff/eco2/` those of the 1.5 layout with the spares used marked, and in `handoff/repair/` and `handoff/hold/` those of the 1.6 and 1.7 layouts with their spare lists
+- [ack/](ack/): the RTL and testbench patches of release 1.8, applied after those of release 1.7
+- [handoff/](handoff/): the abstract, the constraints of both modes and the timing models of the 1.0 layout, in `handoff/eco1/` those of the ECO layout, in `handoff/lp/` those of the 1.2 layout, in `handoff/compact/` those of the 1.3 layout, in `handoff/spare/` those of the 1.4 layout with its spare list, in `handoff/eco2/` those of the 1.5 layout with the spares used marked, and in `handoff/repair/`, `handoff/hold/` and `handoff/ack/` those of the 1.6, 1.7 and 1.8 layouts with their spare lists
 - [flow/compact/](flow/compact/): the floorplan, global placement, clock tree and settings of release 1.3
 - [flow/spare/](flow/spare/): the spare islands, the antenna stage and the settings of release 1.4
 - [flow/eco2/](flow/eco2/): the edit, the held nets' session, the routing and the final check of release 1.5, which run at commit bd8f189
-- [flow/repair/](flow/repair/): the settings of release 1.6, which release 1.7 keeps
+- [flow/repair/](flow/repair/): the settings of release 1.6, which releases 1.7 and 1.8 keep
+- [flow/ack/](flow/ack/): the settings of release 1.8, which hold the 1.7 pins and aim the clock leaves at 0.18 ns
 - [runs/](runs/): the table of runs and the records of the runs that decided something
