@@ -184,6 +184,18 @@ Verdicts
    * - ``signoff lock``
      - working tree
      - ``LOCK PASS``
+   * - ``.ci/run`` with an empty HOME
+     - 1040859
+     - 14 steps passed and none failed in 60 minutes, the two sequences side
+       by side. The 1.8 layout that it built equals the one signed off: the
+       final DEF, the final netlist and the synthesized netlist have the same
+       MD5 sums (8508a047..., 34e8e413..., 21a0f62d...)
+   * - ``make layout-hold`` after the change of the floorplan script, which
+       draws the pins only where ``PIN_PLACES`` is set
+     - working tree at 1040859
+     - only the floorplan stage ran again, and its result was unchanged. The
+       1.7 final DEF and netlist keep their MD5 sums of the 1.7 record
+       (3623f521..., 936d645b...)
 
 Figures
 -------

@@ -613,7 +613,11 @@ the timing correlation table and the equivalence proof, each with its bad
 case, and the sign-off checks on the routed layout. Each of the project's own
 checks is also run once on a bad input. CI leaves the whole 1.8 configuration
 (DRC, LVS, power, IR drop and the rest) and the stop record to `make
-signoff-1v8`, and the 1.2 to 1.7 layouts to their own sign-off targets.
+signoff-1v8`, and the 1.2 to 1.7 layouts to their own sign-off targets. A
+dry run of `.ci/run` from a clean clone of commit 1040859, with an empty HOME,
+passed all 14 steps in 60 minutes, and the 1.8 layout that it built equals
+the one signed off, byte for byte in the final DEF and in the synthesized and
+final netlists.
 
 The flow needs the sky130A kit under `$PDK_ROOT` and the installed sign-off
 command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS
